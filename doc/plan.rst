@@ -1,0 +1,666 @@
+=================
+Sialkota-TNM plan
+=================
+
+Sialkota-TNM merges partial top-N lists for one HBM3 channel of the query accelerator. Rows arrive
+on a 256-bit AXI4-Stream as sorted runs, two rows a beat. A seeded CRC-32C of each row's group picks
+one of 16 partitions, and the write scheduler stores the row in that partition's bank. When a batch
+closes, the merge engines read every partition's runs back through a 16-leaf loser tree, keep the
+first N rows of each group and send the survivors out on a second 256-bit stream. The block runs on
+one clock at 1.40 GHz and is hardened flat on the seven-layer ASAP7 stack (M1 to M7). The chip
+places it 16 times.
+
+The ports, beat formats and every outcome that a testbench checks are given in Sialkota-TNM
+interface. The review findings and the runs that cover them are in Sialkota-TNM design review.
+
+Data flow
+=========
+
+A batch is ingested first and then merged. The banks are single-port and hold one batch, so the two
+phases never overlap.
+
+#. The ingest port register takes a beat, and a 4-entry skid queue holds it. Configuration beats
+   travel in the same queue, in stream order.
+#. The partitioner hashes the group id of both rows and registers the beat with two partition
+   numbers.
+#. The write scheduler admits the beat, gives each row its bank address (the partition's row count)
+   and either passes it straight to a write port or keeps it in the 64-row staging store. Two write
+   ports (A and B) reach the 16 banks, one row each a cycle, never to the same bank.
+#. At every run end in a partition, the scheduler writes a run descriptor (start, length) into the
+   descriptor SRAM at address {partition, run}.
+#. A configuration beat closes the batch. The scheduler drains the store, writes the last
+   descriptors and hands the batch to the batch control, which starts the engines.
+#. Each engine merges the partitions it owns, one after another, truncates each group to N rows and
+   offers the survivors to the result unit through its survivor FIFO.
+#. The result unit packs up to two rows a beat and ends the batch with exactly one beat that has
+   ``result_tlast`` set and carries the overflow flag in ``result_tuser``. Ingest then resumes.
+
+Units
+=====
+
+Ingest (``tnm_ingest``)
+-----------------------
+
+The port register and the 4-entry skid queue let ``ingest_tready`` come from a register. It is high
+while the queue can take every beat that may still arrive. The unit decodes configuration beats
+(N clamped to 1 to 64, start, seed), tracks runs (a ``tlast`` beat or a configuration beat ends the
+run) and whether a batch is open. Data beats with no batch open are accepted and dropped, and a
+dropped row sets the orphan flag, which the next opening configuration beat carries as
+``beat_orphan``. After a closing configuration beat, ``ingest_tready`` is held low until
+``merge_done``. The output is ANDed with the internal reset.
+
+Partitioner (``tnm_partitioner``)
+---------------------------------
+
+One valid/ready stage. For each row it computes CRC-32C (reflected polynomial 0x82F63B78) over the
+four bytes of the group id, least significant byte first, with the seed as initial value and no
+final inversion. The partition is bits 3:0 of the CRC rotated right by seed bits 4:0. Both rows are
+hashed whatever ``tkeep`` says.
+
+The CRC is affine in its initial value, so a seed alone would only relabel partitions, and groups
+that collide under one seed would collide under all. The rotation makes each seed a different
+linear function of the group, so a host can change the seed to split a crowded partition. The seed
+register (reset 0) loads from an opening configuration beat when that beat passes the stage. Rows
+that entered before it keep the old seed.
+
+Write scheduler (``tnm_write_scheduler``)
+-----------------------------------------
+
+Admission takes at most one beat a cycle, in stream order. Per partition it keeps the row count
+(0 to 256), the run count (0 to 16), the start of the current run, a "run ended" flag that every
+``beat_last`` sets for all partitions, and a dropping flag for a 17th run. A row that would be the
+257th of its partition, and every row of a 17th or later run, is dropped and sets the batch's
+overflow flag. A dropped row is never written.
+
+The staging store holds 64 rows as 16 linked per-bank queues with a free list. A beat is admitted
+when two entries are free, or when its rows bypass the store. Each cycle the two banks with the
+oldest head rows are popped onto write ports A and B. A row admitted in the current cycle is younger
+than every stored row, and row 0 of a beat is older than row 1. A new row bypasses the store when
+its bank has no stored row and a port is free. The ports are registers
+(``write_a_valid``, ``write_a_bank``, ``write_a_address``, ``write_a_data`` and the same for B),
+valid for one cycle a write.
+
+Oldest-first popping keeps a single row from waiting behind a long queue of another bank, which is
+what gives the latency bound below. Longest-queue-first popping had let such a row wait 51 cycles.
+
+A partition's run closes when a new run starts in it or when the batch closes. Its descriptor
+{length[8:0], start[7:0]} goes out on ``descriptor_write_valid``, ``descriptor_write_address`` and
+``descriptor_write_data``, at most one a cycle, from per-partition pending registers served round
+robin. A row that would close a run whose previous descriptor is still pending waits.
+
+When the closing configuration beat reaches admission, admission stops, the store drains and the
+open runs get their descriptors. Then ``batch_closed`` pulses for one cycle with ``batch_overflow``
+and ``batch_n``. The scheduler waits for ``merge_done`` before it applies the beat's opening part
+(counts cleared, new N, overflow set to ``beat_orphan``). A configuration beat that only opens a
+batch is applied at once. The run counts (``run_count``, 5 bits a partition) are registers, stable
+from ``batch_closed`` until ``merge_done``.
+
+Banks (``tnm_bank``, 16)
+------------------------
+
+Each bank has an input register (chip enable, write enable, address, data) in front of its
+``fakeram_256x128``. The register loads from write port A or B when that port's bank field equals
+the bank's index, and otherwise from the owning engine's read request. Writes and reads never meet,
+because the batch control keeps ingest and merge apart. If they did, the write would win. A read
+request in cycle t is registered at the end of t, read by the SRAM at the end of t+1, and its data
+is valid in cycle t+2 (only that cycle).
+
+Descriptor store (``tnm_descriptor_store``)
+-------------------------------------------
+
+A ``fakeram7_256x32`` with a registered input, addressed by {partition, run}. The scheduler's write
+has priority. Engine reads go through a round-robin arbiter that grants one engine a cycle. A read
+granted in cycle t returns ``response_valid`` for that engine and the 17-bit {length, start} on the
+shared bus in cycle t+2.
+
+Merge engines (``tnm_merge_engine``, ``ENGINES`` of them)
+---------------------------------------------------------
+
+Engine e owns partitions floor(16e/E) to floor(16(e+1)/E) - 1 (``first_partition`` and
+``partition_count`` in ``tnm_pkg``). At 2 engines that is 8 and 8, at 3 it is 5, 5 and 6, at 4 it
+is 4 each. Each engine sits under its own banks and drives ``read_valid`` for each of them with one
+shared read address, one bank read a cycle.
+
+On ``start`` the engine merges its partitions in order. Leaf j (0 to 15) takes run j of each owned
+partition that has one, in partition order. Each row carries its partition sequence number (its
+place in the engine's list), so a leaf loads the next partition's run as soon as its current run
+ends and the partitions drain back to back without emptying the tree.
+
+The tree has 16 leaves and 15 nodes in four levels, each node a register holding the winner of its
+two children. The compare key is {sequence, group, ~key}, 98 or 99 bits, and the smaller wins. A
+tie goes to the left child, which holds the lower leaf and so the earlier run. All 15 compares run
+in parallel from registers. When the root is taken, each node on the winning path loads its winning
+child, and a node's pop is the AND of the select bits on its path. A leaf that is empty but not
+finished holds the matches above it, so leaves are refilled ahead of use.
+
+Group truncation and survivor FIFO
+----------------------------------
+
+``tnm_group_truncate`` compares each row's group with the previous one and passes the first N rows
+of every group. N comes from the merge side (``merge_n``, copied at the close) and the state is
+cleared on ``start``. Survivors then enter ``tnm_survivor_fifo``, whose depth is
+``tnm_pkg::survivor_depth(ENGINES)`` (see Survivor FIFO depth). ``done`` is high when tree,
+truncation and FIFO are empty, low from ``start`` until then, and high after reset.
+
+Result (``tnm_result``)
+-----------------------
+
+Takes up to two rows a cycle from the engines' FIFOs in round-robin order (``row_ready`` is a
+register), packs them into beats (two rows, or one row in row 0) and sends them through a 2-entry
+output skid buffer. Only that buffer's control sees ``result_tready``. When ``merging`` is high,
+every engine is done and nothing is left inside, it sends the last beat with any final rows (or
+``tkeep`` 00), ``result_tlast`` set and ``result_tuser`` equal to the batch's overflow flag.
+``last_sent`` pulses when that beat is accepted. ``result_tvalid`` is ANDed with the internal reset.
+
+Batch control (``tnm_batch_control``)
+-------------------------------------
+
+Three states: idle, merging and flushing. On ``batch_closed`` it latches ``merge_n`` and
+``merge_overflow``, waits 4 cycles for the last bank and descriptor writes to land, pulses
+``engine_start`` and raises ``merging``. On ``last_sent`` it pulses ``merge_done`` and returns to
+idle.
+
+Pipeline and latency
+====================
+
+Edges are counted from the edge that accepts the beat (E0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Unit
+     - Register loaded
+   * - E0
+     - ingest
+     - port register takes the beat
+   * - E1
+     - ingest
+     - beat enters the skid queue. The head is offered to the partitioner in the next cycle.
+   * - E2
+     - partitioner
+     - output register holds the beat and both partition numbers
+   * - E3
+     - write scheduler
+     - admission. Each row goes into the staging store or straight into write port A or B.
+   * - E4
+     - bank
+     - input register takes the write (ce, we, address, data)
+   * - E5
+     - SRAM
+     - the row is written
+
+A row without contention is written at E5, so ingest to bank write takes at most 6 cycles. A row
+has contention when, at its admission, an older row for the same bank is waiting in the store, or
+two older rows for other banks hold both ports. Row 0 of the same beat counts as an older row in
+both cases, so row 1 has contention when row 0 goes to the same bank. An assertion in the
+scheduler checks that every admitted row without contention is on a write port at E3.
+
+Valid/ready between ingest, partitioner and scheduler is the usual transfer on valid and ready. Each
+unit drives its ``ready`` from its own registers through at most a couple of gates, so no
+combinational ready chain crosses more than one unit boundary.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Corner
+     - Use
+   * - ``clk``
+     - 0.714 ns (1.40 GHz)
+     - SS, 0.63 V, 100 C
+     - every register in function
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - same
+     - scan shift only, asynchronous to ``clk``
+
+At 32 bytes a cycle, ``clk`` matches one HBM3 channel (64 DQ at 5.6 Gb/s).
+
+There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1.
+``tnm_clock_mux`` (an inverter and an AO22 from the kit) selects ``scan_clk`` when ``scan_mode`` is
+high, and its output is the single clock of the design. The constraints set case analysis on
+``scan_mode`` and ``scan_en`` in each mode, so the mux is fixed and each mode times one clock. The
+two clocks are never timed together. Uncertainty is 25 ps for setup and 8 ps for hold, at the slow
+and fast corners, with 5% OCV.
+
+``clk`` enters at the south centre. The mux sits beside the pin and the tree root sits at the die
+centre.
+
+Reset
+=====
+
+``rst_n`` is active low. It is asserted asynchronously and released synchronously by
+``tnm_reset_sync``, two of the kit's asynchronous set/reset flops (``DFFASRHQNx1_ASAP7_75t_L``). The
+internal ``reset_n`` falls as soon as ``rst_n`` falls, with or without a clock, and rises after the
+second rising edge of ``clk`` following the release of ``rst_n``. In ``shift``, ``scan_mode``
+bypasses the synchronizer and ``reset_n`` follows ``rst_n``. ``rst_n`` must stay low for at least 4
+``clk`` cycles.
+
+Every other flop is a scan flop without a reset pin, so it resets synchronously from ``reset_n`` or
+has no reset at all (data registers). ``reset_n`` also forces ``ingest_tready`` and
+``result_tvalid`` low through AND gates behind their registers, so no port accepts a transfer while
+the logic behind it is in reset, from the moment ``rst_n`` falls.
+
+A reset does the following:
+
+* drops the batch in flight, ingest and merge alike,
+* empties every queue (skid queue, staging store, leaf buffers, tree, survivor FIFOs, result skid
+  buffer),
+* clears all control state (no batch open, seed 0, counts, overflow and orphan flags, batch
+  control idle, engines done),
+* keeps the bank and descriptor SRAM contents, which are never read again because the run counts
+  are cleared.
+
+``clk`` is the only domain with a reset, so a reset of the block is a reset of that domain alone.
+``rst_n`` is also the reset of both stream interfaces. The source and the sink reset with the
+block, to avoid a sink joining the beats of a cut batch to the next one.
+
+Clock gating
+============
+
+Registers that load together (a row register, a store entry, a leaf slot, a tree node, a write port
+register) sit behind one ``tnm_clock_gate``, an ``ICGx1_ASAP7_75t_L`` whose test enable is
+``scan_en``. Its enable is the load condition, ORed with ``!reset_n`` when any register behind it
+has a reset value. Without that term a gate whose enable is 0 at reset would keep the reset edge
+from its registers, and a count could leave reset unknown. A gated register has no enable of its
+own. Small control registers are not gated. In ``shift`` every gate is open because ``scan_en`` is
+high.
+
+Scan
+====
+
+Every flop except the two of the synchronizer is a scan flop. The chains are stitched in layout, so
+the RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. The 16 chains are stitched by
+location after the first global placement, from ``scan_in[i]`` to ``scan_out[i]``, and each chain's
+length is within 1% of the mean. At about 33,500 flops (2 engines) a chain holds about 2,090 flops,
+so 1% is about 21 flops and a load takes about 21 us at 100 MHz. The synchronizer is left out of the
+chains, and no chain ends on its first stage. ``scan_en`` gets its own buffer tree.
+
+Sizes and margins
+=================
+
+Figures here are estimates for the plan. Figures that rest on the abstract SRAM models are marked
+so. The first synthesis and the first placement replace the cell and area estimates, and the
+measured values go into the run table.
+
+Period
+------
+
+Of the 714 ps period, 25 ps go to setup uncertainty, which leaves 689 ps. With the 5% late derate a
+path may be 689 / 1.05 = 656 ps at nominal delay. The loop that sets the clock is a tree node's
+compare and select, estimated in LVT at SS as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Estimate (ps)
+   * - clock to output of the node register
+     - 45
+   * - 96-bit magnitude compare with the sequence bits (about 8 levels)
+     - 280
+   * - select fan-out to 128 bits and the pop AND of the path
+     - 135
+   * - 2:1 select
+     - 40
+   * - setup of the node register
+     - 30
+   * - total at nominal delay
+     - 530
+
+With derate and uncertainty that is 530 x 1.05 + 25 = 582 ps, about 130 ps inside the period. The
+estimate assumes that each engine's tree is placed as one cluster, which keeps the loop's wires
+short.
+
+The bank read path runs from the SRAM clock through 218 ps of clock to output (abstract model,
+estimate), 240 ps with the 10% macro derate, to the leaf buffers in the band below the banks. That
+leaves about 450 ps for the engine's read multiplexer and the wire.
+
+Port budgets
+------------
+
+Port budgets are measured from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Outside
+     - Left inside
+     - Use of the inside share
+   * - ingest data, keep, user, last, valid (in)
+     - 290 ps
+     - 424 ps
+     - wire to the port register by the pins, no logic
+   * - ``result_tready`` (in)
+     - 355 ps
+     - 359 ps
+     - the output skid buffer's control only
+   * - ``ingest_tready``, result data, keep, user, last, valid (out)
+     - 320 ps
+     - 394 ps
+     - clock to output of a register, one AND gate for the two valid/ready outputs, wire to the pin
+
+The 25 ps uncertainty comes out of each inside share. ``result_tready`` travels farthest, and its
+359 ps must cover the input wire and the skid buffer's next-state logic. It cannot reach the
+engines or the packing logic, so ``row_ready`` is a register and the skid buffer absorbs the one
+cycle of delay (R1 in Sialkota-TNM design review).
+
+Area and outline
+----------------
+
+The macros take 16 x 16.72 x 84.0 + 8.36 x 42.0 = 22,823 um2. Utilization counts cells, taps and
+macros over the core, as sign-off does. The cell area is estimated at 0.21 um2 a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Cells (estimate)
+     - Cell area (um2)
+     - Core at 57% (um2)
+     - Core at 2:1 (um)
+   * - 3, before survivor FIFOs
+     - 90,500
+     - 19,000
+     - 73,370
+     - 383 x 192
+   * - 2
+     - 71,300
+     - 15,000
+     - 66,310
+     - 364 x 182
+   * - 3
+     - 103,800
+     - 21,800
+     - 78,280
+     - 396 x 198
+   * - 4
+     - 136,700
+     - 28,700
+     - 90,400
+     - 425 x 213
+
+The first line is the estimate the floorplan was drawn for (about 383 x 192 um). The planned 2
+engines give about 364 x 182 um. The frozen outline is set from the first synthesis's cell area at
+57% and 2:1, and is recorded in the README with the RTL freeze.
+
+Bank row
+--------
+
+The row holds 8 facing pairs. Each pair is two banks with their pin edges towards a 10 um channel,
+and the pairs abut back to back. The width is 16 x 16.72 + 8 x 10 = 347.5 um. A 2:1 core is at least
+that wide when its area is at least 347.5^2 / 2 = 60,380 um2, that is, for cells above
+0.57 x 60,380 - 22,823 = 11,600 um2. Every legal ``ENGINES`` is above that. At 2 engines the core is
+364 um wide, which leaves about 17 um for the two ends of the row.
+
+Pins
+----
+
+The block has 561 pins: 262 for ingest (256 data, 2 keep, user, last, valid, ready), 262 for result,
+5 for clock, reset and mode, and 32 for scan. All sit on the south edge. On a 383 um edge the pitch
+is 0.68 um, and on the 364 um edge of the 2-engine outline it is 0.65 um. The pins alternate between
+M3 and M5, so each layer has a pin every 1.30 um or more, at least 36 M3 tracks (36 nm) or 27 M5
+tracks (48 nm).
+
+Power grid pitch
+----------------
+
+VDD and VSS straps on M7 each repeat every 8 um, which is 125 tracks at the 64 nm pitch. VDD and VSS
+are offset by 4 um, so any bank (16.72 um wide) has both nets over it. Feed points sit on every
+fifth strap, 40 um apart in x, and 40 um apart in y along each strap. At most 30% of the tracks may
+go to the grid, which is 37 of every 125 M7 tracks for the two straps, so each strap may take up to
+18 tracks (about 1.1 um of width with its spacing). The widths are set from the IR runs. The M6
+straps follow the same share limit.
+
+Staging store depth
+-------------------
+
+A group's rows in one run all go to one bank. At 8 rows a group they arrive in 4 cycles, while the
+bank writes one a cycle, so every burst leaves 4 rows waiting (8 at 16 rows a group, 16 at 32). While
+the next group arrives for another bank, port A writes the new bank and port B drains the old one,
+so the backlog moves from bank to bank and grows only when consecutive groups hash to the same bank.
+Sixteen fixed queues of 4 rows hold the same 64 rows, but the first burst fills its queue and stalls
+all ingest (1.54 rows a cycle at 8 rows a group in the queue simulation of R6). A shared store of 64
+rows lets one bank's backlog take most of it and gave 2.00 rows a cycle up to 16 rows a group and
+1.99 at 32. The store costs 64 x 128 = 8,192 data flops, the largest item in the scheduler, so we
+keep it at 64.
+
+Leaf buffer depth
+-----------------
+
+A slot freed by a pop is refilled three edges later: the request from the registered occupancy, the
+bank input register, and the SRAM read, after which the leaf loads the row. A leaf that feeds the
+root every cycle (a partition with a single run) has three rows in flight, so it holds the loop
+plus one row, 4 rows. A one-engine model drained 0.50, 0.75 and 0.99 rows a cycle at depths 2, 3 and
+4 (R8). A shorter loop would save 16 rows an engine, but it would need a request from the
+registered occupancy to reach the SRAM's address pins in one cycle.
+
+Survivor FIFO depth
+-------------------
+
+Survivors come in bursts. In a balanced batch with 16 runs of 8 rows a group, a group has 128 rows
+and its first N leave the tree as survivors. Every engine meets such groups at the same time, so all
+engines offer a row a cycle while the result port takes two. With 4 engines and N = 32 the 128
+survivors take 64 cycles, and a stalled engine needs 160 cycles for the group, 0.80 rows a cycle
+(0.89 at 3 engines).
+
+A FIFO per engine lets the tree run on. During a burst of N cycles each engine gets 2/E of the port,
+so its FIFO grows by N(E - 2)/E rows. The truncated rest of the group drains it. At N = 64 that is
+64(E - 2)/E, and 2 more entries cover the registered ``row_ready``. Two engines never offer more
+than the port's two rows a cycle, so they need only the 2 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Depth
+     - Flops an engine
+     - Flops in all (estimate)
+     - Cells in all (estimate)
+   * - 2
+     - 2
+     - 260
+     - 520
+     - 800
+   * - 3
+     - 23
+     - 2,959 (2,944 data)
+     - 8,900
+     - 13,300
+   * - 4
+     - 34
+     - 4,370 (4,352 data)
+     - 17,500
+     - 26,200
+
+Pointers and count add under 20 flops an engine. The cell estimate allows 1.5 cells a data flop for
+the flop and its share of the read multiplexer. Bursts that average two survivors a cycle or more
+are port-bound whatever the depth.
+
+Size and ``ENGINES``
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells
+   * - ingest, partitioner, control
+     - 1,300
+     - 3,000
+   * - write scheduler (64-row store)
+     - 9,000
+     - 19,000
+   * - bank wrappers (16)
+     - 500
+     - 4,500
+   * - descriptor store
+     - 400
+     - 1,500
+   * - merge engine, each, 4-row leaves
+     - 10,300
+     - 20,000
+   * - result
+     - 1,200
+     - 2,500
+   * - total at 2 engines, with survivor FIFOs
+     - 33,500
+     - 71,300
+   * - total at 3 engines, with survivor FIFOs
+     - 52,200
+     - 103,800
+   * - total at 4 engines, with survivor FIFOs
+     - 71,100
+     - 136,700
+
+All are estimates. The first synthesis runs at the package default of 2 engines. ``ENGINES`` is then
+set to the value whose cell count comes nearest 80,000, and it must stay under about 110,000 cells,
+the most that sign-off takes on one level here. By the table that is 2 engines (71,300 cells). Three
+engines would be chosen only if the 2-engine synthesis came in under about 65,000 cells, because the
+3-engine count would then fall nearer 80,000. Four engines exceed the 110,000 cells. We plan 2.
+
+Throughput and merge time
+-------------------------
+
+Ingest takes 2 rows a cycle for uniformly hashed groups and 1 when every row goes to one bank. Each
+engine's tree gives one row a cycle and the result port carries two, so merging a batch takes
+max(largest engine share, survivors / 2) cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Largest share (rows)
+     - Merge, few survivors (cycles)
+     - Full batch rate, few survivors
+     - Full batch rate, all survive
+   * - 2
+     - 2,048
+     - 2,048
+     - 4096 / (2048 + 2048) = 1.00
+     - 1.00
+   * - 3
+     - 1,536
+     - 1,536
+     - 4096 / (2048 + 1536) = 1.14
+     - 1.00
+   * - 4
+     - 1,024
+     - 1,024
+     - 4096 / (2048 + 1024) = 1.33
+     - 1.00
+
+The rates are rows a cycle against the channel's 2. With every row surviving, the port sets the time
+(2,048 cycles) at any ``ENGINES``. The close and start add some tens of cycles (store drain,
+descriptor writes, the 4-cycle wait, the first descriptor reads and the tree fill), which the table
+leaves out. The figures that the testbench measures are defined in Sialkota-TNM interface, section
+Throughput figures.
+
+Batch size for random groups
+----------------------------
+
+All rows of a group go to one partition, so the hashed unit is the group, not the row. A bank holds
+256 rows and 16 runs. The usable batch therefore falls with the rows a group has over all runs, from
+about 3,360 rows at one row a group to 384 rows at 128. A group of 256 rows in runs of 8 spans 32
+runs and overflows alone. The host guidance and the model that gives it are in Sialkota-TNM
+interface, section Host batch size.
+
+Floorplan
+=========
+
+The floorplan follows the data flow. Rows come in at the south edge, cross to a bank in the north
+row and come back south through an engine to the result pins.
+
+::
+
+    north +-----------------------------------------------------------------+
+          | 0 |c| 1 | 2 |c| 3 | 4 |c| 5 | ... | 12 |c| 13 | 14 |c| 15 |       | bank row, 84 um
+          +-----------------------------------------------------------------+
+          |   engine 0 under banks 0-7   [descr]   engine 1 under 8-15      | engine band
+          |                                                                 |
+          | ingest, partitioner | staging store, write ports | result       |
+    south +--------------------------- pins ------------------------------+
+            ingest 0..255, ctrl   clk, reset, scan   result ctrl, 255..0
+
+* The 16 banks stand in one row along the north edge. In each pair the left bank is mirrored, so
+  both pin fields face a 10 um channel that holds the two banks' input registers. Pairs abut back to
+  back.
+* Each engine sits in the band below the banks it owns. At 3 engines the bands are 5, 5 and 6 banks
+  wide.
+* The descriptor SRAM sits at the centre of the engine band, equally far from every engine.
+* Ingest and the partitioner sit in the south-west under their pins.
+* The staging store and the write ports sit at the south centre. The two write buses run north and
+  then along the bottom of the bank row to every channel.
+* The result unit sits in the south-east under its pins. The far engine's rows reach it in one cycle,
+  over up to about 300 um of wire. No pipeline register is planned
+  there. If placement shows that path failing, a register stage goes on both ``row_valid`` and
+  ``row_ready``, and the survivor FIFO grows by its round trip.
+* The SRAMs need 50 ps of hold at every pin (abstract model, estimate). Each bank is clocked ahead of
+  its input registers, from a tap of the register tree, in place of about five delay buffers on
+  each of the 2,250 SRAM inputs.
+
+The pin order and layers are given in Sialkota-TNM integration notes, section Pins.
+
+Layers and power grid
+=====================
+
+Signals route on M2 to M7. M1 carries the cell rails. The grid is VDD and VSS straps on M6
+(horizontal) and M7 (vertical), shared with signals. M7 straps reach the M1 rails through via stacks,
+and reach the macros' M4 supply pins the same way. Feed points on the M7 straps stand for the chip
+above.
+
+The stack script (``flow/platform/derive_stack.py``) derives the seven-layer platform from a run-time
+copy of the kit's technology LEF. It removes M8, M9, V7 and V8, with the vias, via rules and tracks
+that name them. V9 and Pad have no metal below once M9 is gone, so they go too. Nothing else
+changes, so the kit's DRC and LVS decks still apply. A check on the GDS fails on any shape of V7,
+M8, V8, M9 or V9.
+
+Static IR uses 3.0 mW for each bank and 1.0 mW for the descriptor SRAM (estimates, since the SRAM
+models are abstract) and the activity of the workload run for the cells. The limit is 3% of the
+supply on each rail, for the block's own drop from its feed points.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Wrapper
+   * - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - partition banks
+     - ``tnm_sram_256x128``
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - run descriptors
+     - ``tnm_sram_256x32``
+
+The pins are on one vertical edge on M4 and the obstructions cover M1 to M4, so M5 to M7 pass over
+the macros. Read data is registered inside the macro. The Liberty views give 218 ps clock to output
+and 50 ps setup and hold at every pin, with flat tables and one view for every corner. Every SRAM
+figure in this plan (timing, hold, power) rests on these abstract models and is an estimate. The
+constraints derate the macros by 10%, twice the cells' margin, for that reason.
+
+The kit's behavioural model ORs a write into the old word. Simulation uses the project's own models
+(``tb/models/``), in which a write replaces the word.
+
+Not yet measured
+================
+
+Every throughput, timing, area, IR and scan figure above is a target until its run is recorded.
+The bench figures, the first synthesis's cell count, the placed hold at the SRAM pins, the routed
+timing and the IR drop go into the run table as they are measured.
