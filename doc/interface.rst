@@ -1,0 +1,451 @@
+======================
+Sialkota-TNM interface
+======================
+
+The block has two AXI4-Stream ports on one clock, an ingest stream that carries rows and in-band
+configuration, and a result stream that carries the surviving rows. It has no register interface.
+Everything a host sets travels as a configuration beat on the ingest stream. The design behind the
+ports is described in Sialkota-TNM plan.
+
+Ports
+=====
+
+Budgets are the external delays of the constraints, measured from the mean clock arrival at the
+port registers. The reset value is the value while the internal reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 10 22 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset value
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - 0.714 ns period (func)
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - 10 ns period (shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     -
+     - asynchronous, low for at least 4 ``clk`` cycles
+   * - ``scan_mode``
+     - in
+     - 1
+     - none
+     -
+     - static, 0 in func and 1 in shift
+   * - ``scan_en``
+     - in
+     - 1
+     - none
+     -
+     - static, 0 in func and 1 in shift
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     -
+     - 3.0 ns input (shift)
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - 0 in RTL, chain output once stitched
+     - 3.0 ns output (shift)
+   * - ``ingest_tdata``
+     - in
+     - 256
+     - ``clk``
+     -
+     - 290 ps input
+   * - ``ingest_tkeep``
+     - in
+     - 2
+     - ``clk``
+     -
+     - 290 ps input
+   * - ``ingest_tuser``
+     - in
+     - 1
+     - ``clk``
+     -
+     - 290 ps input
+   * - ``ingest_tlast``
+     - in
+     - 1
+     - ``clk``
+     -
+     - 290 ps input
+   * - ``ingest_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+     - 290 ps input
+   * - ``ingest_tready``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - 320 ps output
+   * - ``result_tdata``
+     - out
+     - 256
+     - ``clk``
+     - not defined
+     - 320 ps output
+   * - ``result_tkeep``
+     - out
+     - 2
+     - ``clk``
+     - not defined
+     - 320 ps output
+   * - ``result_tuser``
+     - out
+     - 1
+     - ``clk``
+     - not defined
+     - 320 ps output
+   * - ``result_tlast``
+     - out
+     - 1
+     - ``clk``
+     - not defined
+     - 320 ps output
+   * - ``result_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - 320 ps output
+   * - ``result_tready``
+     - in
+     - 1
+     - ``clk``
+     -
+     - 355 ps input
+
+Result data, keep, user and last have no meaning while ``result_tvalid`` is low. ``ingest_tready``
+and ``result_tvalid`` are the control outputs that must be known from the first edge of reset. In
+shift every stream port gets the 3.0 ns scan budget.
+
+Rows and beats
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a row
+     - Field
+     - Order
+   * - 127:96
+     - group id
+     - ascending, unsigned
+   * - 95:32
+     - sort key
+     - descending, unsigned
+   * - 31:0
+     - row reference
+     - carried unchanged
+
+A beat holds row 0 in bits 127:0 and row 1 in bits 255:128. ``tkeep[0]`` marks row 0 and
+``tkeep[1]`` row 1, and row 0 comes first in stream order. On ingest every ``tkeep`` value is legal
+(10 carries only row 1, 00 carries none). ``ingest_tlast`` ends the current run after the beat's
+rows, and a ``tlast`` beat with ``tkeep`` 00 just ends the run. A run must be sorted by group and then
+by key. An unsorted run is not detected, and the result of its batch is then not defined.
+
+Runs are counted per partition. A partition's run is the rows of one input run that hash to it, and
+an input run that puts no row into a partition is no run there.
+
+Configuration beat
+==================
+
+Any accepted ingest beat with ``ingest_tuser`` = 1 is a configuration beat, whatever ``tlast`` and
+``tkeep`` say (the source should send ``tlast`` = 1). It carries no rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tdata`` bits
+     - Field
+     - Meaning
+   * - 6:0
+     - N
+     - rows kept per group. 0 is taken as 1, and 65 to 127 as 64.
+   * - 8
+     - start
+     - 1 opens a new batch after the close
+   * - 63:32
+     - seed
+     - hash seed of the new batch
+   * - all others
+     -
+     - ignored
+
+A configuration beat ends the current run. If a batch is open, it closes that batch. Then, with
+start = 1, it opens a new batch with its N and seed.
+
+Configuration state
+===================
+
+These are the only values a host can set. None of them can be read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - After reset
+     - Set by
+     - Used by
+   * - batch open
+     - no
+     - a configuration beat (start = 1 opens, any closes)
+     - ingest, write scheduler
+   * - N
+     - none
+     - an opening configuration beat
+     - its batch's truncation, copied at the close
+   * - seed
+     - 0
+     - an opening configuration beat, when it passes the partitioner
+     - rows after that beat
+   * - overflow
+     - 0
+     - orphan rows before the open, a 257th row, a 17th run
+     - ``result_tuser`` of the batch's last beat
+   * - orphan rows
+     - 0
+     - a data row while no batch is open
+     - the overflow of the next batch that opens, then cleared
+
+Batches
+=======
+
+In normal operation the host sends a configuration beat with start = 1, then the runs of the
+batch, then a configuration beat that closes it (with start = 1 if the next batch follows). Rows
+that arrived before the closing beat belong to the old batch and use the old seed, even when they
+are still inside the block.
+
+From the cycle after the closing configuration beat is accepted, ``ingest_tready`` is low until the
+last result beat of that batch has been accepted. The number of cycles depends on the merge and is
+not fixed. Then ``ingest_tready`` returns, and the new batch, if the closing beat opened one, takes
+rows.
+
+The result of a batch holds, for every group, its first min(N, rows) rows in key order, where
+dropped rows never count. Rows with equal group and key leave in ingest order (the earlier run
+first, and stream order within one run).
+
+Result beats
+============
+
+* Every batch ends with exactly one beat that has ``result_tlast`` = 1. An empty batch gets one too.
+* ``result_tuser`` is the batch's overflow flag on that beat and 0 on every other beat.
+* The last beat carries the batch's final 0, 1 or 2 rows (``tkeep`` 00, 01 or 11). ``tkeep`` 00
+  appears only there.
+* Every other beat carries 1 or 2 rows (``tkeep`` 01 or 11). A one-row beat uses row 0, so
+  ``tkeep`` 10 is never sent.
+
+The order within a group is defined as above. The order of different groups is free, since it
+depends on ``result_tready`` and on which engine owns each group, and rows of two groups can share a
+beat. The testbench therefore sorts the result of a batch by group and compares it group by group
+against the model.
+
+Reset
+=====
+
+``rst_n`` is asserted asynchronously. ``ingest_tready`` and ``result_tvalid`` go low at once, so no
+transfer happens on either port from the moment ``rst_n`` falls. A reset drops the batch in flight,
+empties every queue and clears every item of the configuration state. The bank contents are kept
+but are never read again.
+
+Let edge R be the first rising edge of ``clk`` that samples ``rst_n`` high. The internal reset is
+released just after edge R+1. ``ingest_tready`` may be high from the cycle after edge R+1, so the
+earliest beat that can be accepted is taken at edge R+2. Both stream neighbours reset with
+``rst_n``, so a beat held by the source through the reset is offered again as a new transfer.
+
+Outcomes where requests meet
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - two rows of one beat to one bank
+     - Both are written, row 0 at the partition's next address and row 1 at the one after, in
+       different cycles. Row 1 waits at least one cycle in the store.
+   * - rows for a bank that is busy
+     - They wait in the staging store and are written in admission order at consecutive addresses.
+       ``ingest_tready`` falls only when the store and the skid queue fill. Nothing is lost.
+   * - two banks with waiting rows and one free port
+     - The bank with the older head row is written first.
+   * - configuration beat inside a run
+     - The run ends after the rows before it. The beat's own data and ``tkeep`` are ignored.
+   * - configuration beat while a batch merges
+     - Cannot arrive. ``ingest_tready`` is low from the cycle after the closing beat until the last
+       result beat is accepted.
+   * - configuration beat with start = 0 and no batch open
+     - Ends the run. Nothing else happens.
+   * - data with no batch open
+     - Accepted and dropped. If any of those beats had a ``tkeep`` bit set, the next batch that opens
+       reports overflow. A ``tlast`` beat with ``tkeep`` 00 sets nothing.
+   * - the 257th row of a partition
+     - Dropped and overflow set. Every later row of that partition in the batch is dropped too. The
+       first 256 rows are merged.
+   * - the 17th run of a partition
+     - Every row of that run and of later runs in that partition is dropped, and overflow is set. The
+       first 16 runs are merged.
+   * - ``ingest_tready`` low
+     - The source holds its beat. Content and order are unchanged.
+   * - ``result_tready`` low
+     - The block holds its beat, and the engines stall behind their survivor FIFOs. Nothing is lost
+       or repeated.
+   * - ``result_tready`` toggling every cycle
+     - Every beat is transferred exactly once. Group contents and the order within each group are
+       as with ``result_tready`` high.
+   * - reset in mid-ingest
+     - The open batch is dropped and no result beat is sent for it. After reset no batch is open,
+       so data before the next opening beat is orphan data.
+   * - reset in mid-drain
+     - The result stream stops without ``result_tlast``. The sink resets with the block. No beat of
+       that batch follows, and ``ingest_tready`` returns without waiting for a merge.
+   * - first transfer after reset
+     - A beat offered in the first cycle that ``ingest_tready`` is high is accepted once and handled
+       as after any idle time. ``result_tvalid`` stays low until a batch closes and merges.
+   * - empty batch (open, then close with no rows)
+     - One beat with ``tkeep`` 00, ``result_tlast`` = 1, and ``result_tuser`` = 1 only if orphan rows
+       flagged the batch.
+   * - N out of range
+     - 0 is taken as 1, and 65 to 127 as 64.
+   * - the same group in two batches
+     - Treated as two groups. Truncation starts again in every batch.
+   * - write and engine read on one bank
+     - Cannot occur, since the banks are written only between batches' merges. The bank gives the
+       write priority.
+   * - several engines reading descriptors
+     - One is granted a cycle, in round-robin order. Not visible at the ports.
+   * - several engines offering rows to the result unit
+     - Up to two are taken a cycle, in round-robin order. The order across groups is free.
+
+Throughput figures
+==================
+
+The testbench's workload run (+test=workload) prints each figure as ``FIGURE name value``, and
+sign-off reads it as ``bench_name``. Its balanced batch has 4,096 rows, 256 rows and 16 runs in
+every partition and 8 rows a group in each run, with group ids picked to hash evenly under the
+batch seed. ``ingest_tvalid`` and ``result_tready`` stay high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 10
+
+   * - Figure
+     - Measured as
+     - Bound
+   * - ``ingest_rows_per_cycle``
+     - rows accepted per cycle from the first to the last data beat of the balanced batch
+     - at least 1.95
+   * - ``worst_ingest_rows_per_cycle``
+     - the same for a batch whose 256 rows (in 16 runs) all hash to one partition
+     - at least 0.95
+   * - ``drain_rows_per_cycle``
+     - rows leaving each engine's tree per cycle, from its first to its last row of the batch,
+       averaged over engines. Measured on the balanced batch at a small N and on a second balanced
+       batch of 32 groups of 128 rows (8 in each of 16 runs) at N = 32. Fewer than two rows a cycle
+       survive in both. The lower value is printed.
+     - at least 0.95
+
+The N = 32 batch is the survivor burst case. Every engine meets the first 32 rows of its groups at
+the same time, and the survivor FIFOs must keep the trees running while the port takes two rows a
+cycle.
+
+Host batch size
+===============
+
+All rows of a group go to one partition, so the hashed unit is the whole group. A partition
+overflows at more than 256 rows or more than 16 runs. The table gives, for each number of rows a
+group has over all its runs, the largest batch whose chance of overflow stays under 1% when group
+ids hash uniformly. It was made by ``python3 model/batch_limit.py`` (20,000 trials for each line,
+with a fixed random seed, about 25 seconds).
+
+The model assumes runs of 8 rows a group. A batch with groups of G rows is max(1, G/8) input runs,
+and every run carries its share of every group. Run counts are the number of distinct input runs
+that touch a partition, so several groups of one run count as one run there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows a group (all runs)
+     - Runs a group spans
+     - Largest batch (rows)
+     - Groups
+     - Overflow at that size
+   * - 1
+     - 1
+     - 3,361
+     - 3,361
+     - 0.995%
+   * - 2
+     - 1
+     - 3,088
+     - 1,544
+     - 0.970%
+   * - 4
+     - 1
+     - 2,740
+     - 685
+     - 0.980%
+   * - 8
+     - 1
+     - 2,296
+     - 287
+     - 0.975%
+   * - 16
+     - 2
+     - 1,808
+     - 113
+     - 0.980%
+   * - 32
+     - 4
+     - 1,248
+     - 39
+     - 0.875%
+   * - 64
+     - 8
+     - 768
+     - 12
+     - 0.720%
+   * - 128
+     - 16
+     - 384
+     - 3
+     - 0.325%
+   * - 256
+     - 32
+     - none
+     - 0
+     - 100% for one group
+
+For a group size between two lines, the host uses the line of the larger size. The figures move by
+a few rows with the random seed.
+
+Hashing whole groups can leave even a small batch overflowing when groups are large. At 128 rows a
+group a bank holds two groups, so a batch of 3,200 rows (25 groups) overflows in about 99.9% of
+cases, and three groups is the limit. A group of 256 rows in runs of 8 spans 32 runs and overflows
+its partition alone. A batch whose last beat reports overflow can be sent again with another seed,
+which hashes the groups by a different function and splits a crowded partition. Batches whose group
+ids are picked to hash evenly under the seed can fill all 4,096 rows.
