@@ -1,0 +1,139 @@
+==========================
+Sialkota-TNM design review
+==========================
+
+The plan was reviewed against the requirements before design work began. Each finding was shown
+with a failing case, and the plan was fixed before the RTL was written. A second review of the
+changed plan found S1 and S2. Bench runs are named by their +test argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With ``result_tready`` taken straight into the output register, ready rising a cycle after
+       valid loses or repeats a beat, or the port sends only every other cycle.
+     - A 2-entry output skid buffer. ``result_tready`` drives only its control.
+     - +test=ready_random, with ready random and toggling every cycle, beat for beat against the
+       model
+   * - R2
+     - serious
+     - Scan flops have no reset. A synchronous reset lets the ports accept beats for 2 or 3 edges
+       after ``rst_n`` falls and loses the beat of the clearing edge. With ``clk`` stopped the reset
+       never asserts.
+     - A synchronizer of two asynchronous set/reset flops, asserting at once and releasing after
+       two edges, bypassed by ``scan_mode`` and left out of the chains. Its output forces
+       ``ingest_tready`` and ``result_tvalid`` low.
+     - +test=reset, with reset between edges in mid-traffic, no handshake during reset and a
+       transfer in the first cycle after release
+   * - R3
+     - serious
+     - A register with a reset value behind a clock gate whose enable is 0 or unknown in reset
+       never sees the reset edge, so a queue count and ``ingest_tready`` leave reset unknown.
+     - The internal reset is ORed into every such gate enable.
+     - +test=reset in the four-state simulation (no control output unknown after reset), and on
+       the netlist from a random start state
+   * - R4
+     - serious
+     - A reset during the drain leaves the batch without ``result_tlast``, and a sink that is not
+       reset joins its beats to the next batch.
+     - ``rst_n`` is the reset of both stream neighbours, and a reset drops the batch in flight.
+       The interface says so.
+     - +test=reset, in mid-drain with the stream models reset too, then a full batch from clean
+   * - R5
+     - serious
+     - A closing configuration beat overwrote the merging batch's N, and a seed applied at decode
+       hashed the old batch's waiting rows with the new seed, so one group gave up to 2N rows.
+     - The configuration beat moves in stream order and the seed loads at the partitioner. N is
+       copied at the close and truncation is cleared every batch.
+     - +test=batches, back to back with different N and seed, ingest held so old rows wait behind
+       the new beat, and two batches of one group
+   * - R6
+     - serious
+     - All rows of a group go to one bank. Sixteen fixed 4-row queues gave 1.93 rows a cycle at 4
+       rows a group and 1.54 at 8, against 1.95.
+     - A shared 64-row store of 16 linked per-bank queues, popping the two oldest heads.
+     - +test=workload (``ingest_rows_per_cycle`` at 8 rows a group) and +test=groups32
+   * - R7
+     - serious
+     - A 4,096-row batch of random groups overflows some partition in every trial, so the full
+       batch figures could not be measured on random groups.
+     - Overflow drops and flags rows. The bench's full batch uses group ids that hash evenly.
+       The host limit is given (and replaced by S1).
+     - +test=workload (balanced, no overflow), +test=overflow (random full batch with the flag),
+       +test=limits (256 and 257 rows, 16 and 17 runs)
+   * - R8
+     - serious
+     - 2-row leaves with a 3-edge refill drain a one-run partition at 0.50 to 0.67 rows a cycle.
+       The size table left out the deeper leaves and about 11,000 hold buffers at the SRAM pins.
+     - 4-row leaves. Banks clocked ahead of their input registers. Size table updated.
+     - +test=one_run, the first synthesis (cell count) and the placement run (hold at the SRAM
+       pins)
+   * - R9
+     - serious
+     - The bank row with 4 um gaps (375.5 um) was wider than the 2:1 core at 3 or 2 engines.
+     - Pairs abut back to back, giving 347.5 um, which fits any cell area above 11,600 um2.
+     - The floorplan check and the first placement run
+   * - R10
+     - serious
+     - At 3 engines, ownership of 4 partitions an engine leaves banks without an engine.
+     - Engine e owns floor(16e/E) to floor(16(e+1)/E) - 1. The sequence field fits the largest
+       share.
+     - +test=cases and +test=workload at ``ENGINES`` 2, 3 and 4
+   * - R11
+     - minor
+     - Longest-queue-first popping left single rows waiting up to 51 cycles with their bank idle.
+     - Oldest-first popping and bypass. Contention is defined for the latency assertion.
+     - The latency assertion, in every bench run
+   * - R12
+     - minor
+     - Merge time ignored the two-row result port. With every row surviving, a merge takes 2,048
+       cycles and the rate is 1.0, not 1.33.
+     - Merge time is max(largest engine share, survivors / 2).
+     - +test=all_survive
+   * - R13
+     - minor
+     - The interleaving of groups depends on ``result_tready``, so the output was not fully
+       defined.
+     - Order is defined within a group only. The bench compares group by group.
+     - +test=ready_random
+   * - R14
+     - minor
+     - M7 straps 20 um apart left some banks with only one supply net over them.
+     - Straps of each net every 8 um, feed points on every fifth strap.
+     - The grid and macro checks and the IR run
+   * - R15
+     - serious
+     - The CRC is affine in its initial value, so groups that collide under one seed collide
+       under all.
+     - The CRC is rotated right by seed bits 4:0 before bits 3:0 are taken.
+     - The model's unit test that two seeds split colliding groups, and +test=seeds
+   * - S1
+     - serious
+     - The host limit of about 3,300 rows hashed rows one by one. At 128 rows a group (16 runs of
+       8), a 3,200-row batch is 25 groups, a bank holds two, and 99.9% of such batches overflow.
+     - Fixed. The limit is computed with whole groups as the hashed unit and published against
+       rows a group (384 rows at 128). Even small batches of large groups can overflow, and the
+       seed can be changed.
+     - ``python3 model/batch_limit.py`` (the interface's host table) and +test=overflow with
+       randomly hashed multi-row groups
+   * - S2
+     - serious
+     - At 4 engines, N = 32 and 128-row groups, all engines offer survivors at once and the port
+       takes two a cycle, so a group takes 160 cycles (0.80 rows a cycle, 0.89 at 3 engines).
+     - Fixed. A survivor FIFO per engine of ``survivor_depth(ENGINES)`` rows (2, 23 and 34 at 2,
+       3 and 4 engines), counted in the size table (about 8,900 and 17,500 flops at 3 and 4). 2
+       engines are planned.
+     - +test=workload, with ``drain_rows_per_cycle`` taken at N = 32 as well, at ``ENGINES`` 2, 3
+       and 4
+
+The review also checked and found sound: the macro sizes and pin layout, the 561 pins at about
+0.68 um on the south edge, the three port budgets, the tree's one-cycle loop (about 580 ps with
+derate and uncertainty), the SRAM read path, the write broadcast across the die, the worst-case
+ingest of 1.0 rows a cycle, the descriptor fields and the M1 rail drop at a 40 um feed pitch.
