@@ -35,7 +35,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
    * - R3
      - serious
      - A register with a reset value behind a clock gate whose enable is 0 or unknown in reset
-       never sees the reset edge, so a queue count and ``ingest_tready`` leave reset unknown.
+       never sees the reset edge. A queue count and ``ingest_tready`` then leave reset unknown.
      - The internal reset is ORed into every such gate enable.
      - +test=reset in the four-state simulation (no control output unknown after reset), and on
        the netlist from a random start state
@@ -62,7 +62,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
      - +test=workload (``ingest_rows_per_cycle`` at 8 rows a group) and +test=groups32
    * - R7
      - serious
-     - A 4,096-row batch of random groups overflows some partition in every trial, so the full
+     - A 4,096-row batch of random groups overflows some partition in every trial. The full
        batch figures could not be measured on random groups.
      - Overflow drops and flags rows. The bench's full batch uses group ids that hash evenly.
        The host limit is given (and replaced by S1).
@@ -110,8 +110,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
      - The grid and macro checks and the IR run
    * - R15
      - serious
-     - The CRC is affine in its initial value, so groups that collide under one seed collide
-       under all.
+     - The CRC is affine in its initial value. Groups that collide under one seed collide under all.
      - The CRC is rotated right by seed bits 4:0 before bits 3:0 are taken.
      - The model's unit test that two seeds split colliding groups, and +test=seeds
    * - S1

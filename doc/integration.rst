@@ -12,11 +12,11 @@ Placement
 
 The outline is 2:1 with every pin on the long south edge. It is set from the first synthesis and
 frozen with the RTL, and the README records it. The plan estimates about 364 x 182 um for the core
-at the planned 2 engines. The block is placed in R0, so its south edge faces the stream neighbours.
-A mirrored copy reverses the pin order and needs neighbours laid out for it.
+at the planned 2 engines. The block is placed in R0, with its south edge facing the stream
+neighbours. A mirrored copy reverses the pin order and needs neighbours laid out for it.
 
-The 16 banks fill the north edge of the block, and M5 to M7 pass over them. The block's own straps
-use M6 and M7, so top-level routes over the block compete with them for those tracks (see Power).
+The 16 banks fill the north edge of the block, and M5 to M7 pass over them. Top-level routes over
+the block compete with its own M6 and M7 straps for those tracks (see Power).
 
 Pins
 ====
@@ -116,12 +116,12 @@ macro models and are estimates.
 Power
 =====
 
-The block's grid is M1 rails and VDD and VSS straps on M6 and M7. The chip feeds it at points on
-the M7 straps, every 40 um in x and y. The block's static IR limit of 3% of the supply on each rail
+The block's grid is M1 rails and VDD and VSS straps on M6 and M7. The chip feeds it at points on the
+M7 straps, every 40 um in x and y. The block's static IR limit of 3% of the supply on each rail
 covers only its own drop, from those feed points to the cells. The drop of the chip's grid down to
-the feed points adds to it, since drops of the levels add, so the chip must budget its own share
-with the block's 3% on top. The block's IR run uses 3.0 mW for each bank and 1.0 mW for the
-descriptor SRAM, 49 mW of macros in all (estimates), and the cell activity of the workload run.
+the feed points adds to it, since the drops of the levels add. The chip must therefore budget its
+own share with the block's 3% on top. The block's IR run uses 3.0 mW for each bank and 1.0 mW for
+the descriptor SRAM, 49 mW of macros in all (estimates), and the cell activity of the workload run.
 
 Not yet measured
 ================

@@ -164,8 +164,8 @@ Rows and beats
 A beat holds row 0 in bits 127:0 and row 1 in bits 255:128. ``tkeep[0]`` marks row 0 and
 ``tkeep[1]`` row 1, and row 0 comes first in stream order. On ingest every ``tkeep`` value is legal
 (10 carries only row 1, 00 carries none). ``ingest_tlast`` ends the current run after the beat's
-rows, and a ``tlast`` beat with ``tkeep`` 00 just ends the run. A run must be sorted by group and then
-by key. An unsorted run is not detected, and the result of its batch is then not defined.
+rows, and a ``tlast`` beat with ``tkeep`` 00 just ends the run. A run must be sorted by group and
+then by key. An unsorted run is not detected, and the result of its batch is then not defined.
 
 Runs are counted per partition. A partition's run is the rows of one input run that hash to it, and
 an input run that puts no row into a partition is no run there.
@@ -266,14 +266,14 @@ against the model.
 Reset
 =====
 
-``rst_n`` is asserted asynchronously. ``ingest_tready`` and ``result_tvalid`` go low at once, so no
+``rst_n`` is asserted asynchronously. ``ingest_tready`` and ``result_tvalid`` go low at once, and no
 transfer happens on either port from the moment ``rst_n`` falls. A reset drops the batch in flight,
-empties every queue and clears every item of the configuration state. The bank contents are kept
-but are never read again.
+empties every queue and clears every item of the configuration state. The bank contents are kept but
+are never read again.
 
 Let edge R be the first rising edge of ``clk`` that samples ``rst_n`` high. The internal reset is
-released just after edge R+1. ``ingest_tready`` may be high from the cycle after edge R+1, so the
-earliest beat that can be accepted is taken at edge R+2. Both stream neighbours reset with
+released just after edge R+1. ``ingest_tready`` may be high from the cycle after edge R+1. The
+earliest beat that can be accepted is therefore taken at edge R+2. Both stream neighbours reset with
 ``rst_n``, so a beat held by the source through the reset is offered again as a new transfer.
 
 Outcomes where requests meet
@@ -376,7 +376,7 @@ cycle.
 Host batch size
 ===============
 
-All rows of a group go to one partition, so the hashed unit is the whole group. A partition
+The hashed unit is the whole group, because all rows of a group go to one partition. A partition
 overflows at more than 256 rows or more than 16 runs. The table gives, for each number of rows a
 group has over all its runs, the largest batch whose chance of overflow stays under 1% when group
 ids hash uniformly. It was made by ``python3 model/batch_limit.py`` (20,000 trials for each line,
@@ -444,7 +444,7 @@ For a group size between two lines, the host uses the line of the larger size. T
 a few rows with the random seed.
 
 Hashing whole groups can leave even a small batch overflowing when groups are large. At 128 rows a
-group a bank holds two groups, so a batch of 3,200 rows (25 groups) overflows in about 99.9% of
+group a bank holds two groups, and a batch of 3,200 rows (25 groups) overflows in about 99.9% of
 cases, and three groups is the limit. A group of 256 rows in runs of 8 spans 32 runs and overflows
 its partition alone. A batch whose last beat reports overflow can be sent again with another seed,
 which hashes the groups by a different function and splits a crowded partition. Batches whose group

@@ -16,8 +16,8 @@ interface. The review findings and the runs that cover them are in Sialkota-TNM 
 Data flow
 =========
 
-A batch is ingested first and then merged. The banks are single-port and hold one batch, so the two
-phases never overlap.
+A batch is ingested first and then merged. The two phases never overlap, because the banks are
+single-port and hold one batch.
 
 #. The ingest port register takes a beat, and a 4-entry skid queue holds it. Configuration beats
    travel in the same queue, in stream order.
@@ -57,9 +57,9 @@ four bytes of the group id, least significant byte first, with the seed as initi
 final inversion. The partition is bits 3:0 of the CRC rotated right by seed bits 4:0. Both rows are
 hashed whatever ``tkeep`` says.
 
-The CRC is affine in its initial value, so a seed alone would only relabel partitions, and groups
-that collide under one seed would collide under all. The rotation makes each seed a different
-linear function of the group, so a host can change the seed to split a crowded partition. The seed
+The CRC is affine in its initial value. A seed alone would only relabel the partitions, and groups
+that collide under one seed would collide under all. The rotation makes each seed a different linear
+function of the group, which lets a host change the seed to split a crowded partition. The seed
 register (reset 0) loads from an opening configuration beat when that beat passes the stage. Rows
 that entered before it keep the old seed.
 
@@ -123,15 +123,15 @@ shared read address, one bank read a cycle.
 
 On ``start`` the engine merges its partitions in order. Leaf j (0 to 15) takes run j of each owned
 partition that has one, in partition order. Each row carries its partition sequence number (its
-place in the engine's list), so a leaf loads the next partition's run as soon as its current run
-ends and the partitions drain back to back without emptying the tree.
+place in the engine's list). With it a leaf can load the next partition's run as soon as its current
+run ends, and the partitions drain back to back without emptying the tree.
 
 The tree has 16 leaves and 15 nodes in four levels, each node a register holding the winner of its
 two children. The compare key is {sequence, group, ~key}, 98 or 99 bits, and the smaller wins. A
 tie goes to the left child, which holds the lower leaf and so the earlier run. All 15 compares run
 in parallel from registers. When the root is taken, each node on the winning path loads its winning
 child, and a node's pop is the AND of the select bits on its path. A leaf that is empty but not
-finished holds the matches above it, so leaves are refilled ahead of use.
+finished holds the matches above it. Leaves are therefore refilled ahead of use.
 
 Group truncation and survivor FIFO
 ----------------------------------
@@ -194,12 +194,12 @@ Edges are counted from the edge that accepts the beat (E0).
 A row without contention is written at E5, so ingest to bank write takes at most 6 cycles. A row
 has contention when, at its admission, an older row for the same bank is waiting in the store, or
 two older rows for other banks hold both ports. Row 0 of the same beat counts as an older row in
-both cases, so row 1 has contention when row 0 goes to the same bank. An assertion in the
+both cases. Row 1 thus has contention whenever row 0 goes to the same bank. An assertion in the
 scheduler checks that every admitted row without contention is on a write port at E3.
 
 Valid/ready between ingest, partitioner and scheduler is the usual transfer on valid and ready. Each
-unit drives its ``ready`` from its own registers through at most a couple of gates, so no
-combinational ready chain crosses more than one unit boundary.
+unit drives its ``ready`` from its own registers through at most a couple of gates. No combinational
+ready chain then crosses more than one unit boundary.
 
 Clocks and modes
 ================
@@ -224,10 +224,10 @@ At 32 bytes a cycle, ``clk`` matches one HBM3 channel (64 DQ at 5.6 Gb/s).
 
 There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1.
 ``tnm_clock_mux`` (an inverter and an AO22 from the kit) selects ``scan_clk`` when ``scan_mode`` is
-high, and its output is the single clock of the design. The constraints set case analysis on
-``scan_mode`` and ``scan_en`` in each mode, so the mux is fixed and each mode times one clock. The
-two clocks are never timed together. Uncertainty is 25 ps for setup and 8 ps for hold, at the slow
-and fast corners, with 5% OCV.
+high, and its output is the single clock of the design. The constraints fix the mux by case analysis
+on ``scan_mode`` and ``scan_en``, and each mode times one clock. The two clocks are never timed
+together. Uncertainty is 25 ps for setup and 8 ps for hold, at the slow and fast corners, with 5%
+OCV.
 
 ``clk`` enters at the south centre. The mux sits beside the pin and the tree root sits at the die
 centre.
@@ -242,7 +242,7 @@ second rising edge of ``clk`` following the release of ``rst_n``. In ``shift``, 
 bypasses the synchronizer and ``reset_n`` follows ``rst_n``. ``rst_n`` must stay low for at least 4
 ``clk`` cycles.
 
-Every other flop is a scan flop without a reset pin, so it resets synchronously from ``reset_n`` or
+Every other flop is a scan flop, which has no reset pin. It resets synchronously from ``reset_n`` or
 has no reset at all (data registers). ``reset_n`` also forces ``ingest_tready`` and
 ``result_tvalid`` low through AND gates behind their registers, so no port accepts a transfer while
 the logic behind it is in reset, from the moment ``rst_n`` falls.
@@ -257,8 +257,8 @@ A reset does the following:
 * keeps the bank and descriptor SRAM contents, which are never read again because the run counts
   are cleared.
 
-``clk`` is the only domain with a reset, so a reset of the block is a reset of that domain alone.
-``rst_n`` is also the reset of both stream interfaces. The source and the sink reset with the
+``clk`` is the only domain with a reset. A reset of the block is therefore a reset of that domain
+alone. ``rst_n`` is also the reset of both stream interfaces. The source and the sink reset with the
 block, to avoid a sink joining the beats of a cut batch to the next one.
 
 Clock gating
@@ -405,56 +405,56 @@ Pins
 
 The block has 561 pins: 262 for ingest (256 data, 2 keep, user, last, valid, ready), 262 for result,
 5 for clock, reset and mode, and 32 for scan. All sit on the south edge. On a 383 um edge the pitch
-is 0.68 um, and on the 364 um edge of the 2-engine outline it is 0.65 um. The pins alternate between
-M3 and M5, so each layer has a pin every 1.30 um or more, at least 36 M3 tracks (36 nm) or 27 M5
-tracks (48 nm).
+is 0.68 um, and on the 364 um edge of the 2-engine outline it is 0.65 um. With the pins alternating
+between M3 and M5, each layer has a pin every 1.30 um or more, at least 36 M3 tracks (36 nm) or 27
+M5 tracks (48 nm).
 
 Power grid pitch
 ----------------
 
 VDD and VSS straps on M7 each repeat every 8 um, which is 125 tracks at the 64 nm pitch. VDD and VSS
-are offset by 4 um, so any bank (16.72 um wide) has both nets over it. Feed points sit on every
+are offset by 4 um, and any bank (16.72 um wide) has both nets over it. Feed points sit on every
 fifth strap, 40 um apart in x, and 40 um apart in y along each strap. At most 30% of the tracks may
-go to the grid, which is 37 of every 125 M7 tracks for the two straps, so each strap may take up to
-18 tracks (about 1.1 um of width with its spacing). The widths are set from the IR runs. The M6
-straps follow the same share limit.
+go to the grid, which is 37 of every 125 M7 tracks for the two straps. Each strap may therefore take
+up to 18 tracks (about 1.1 um of width with its spacing). The widths are set from the IR runs. The
+M6 straps follow the same share limit.
 
 Staging store depth
 -------------------
 
 A group's rows in one run all go to one bank. At 8 rows a group they arrive in 4 cycles, while the
-bank writes one a cycle, so every burst leaves 4 rows waiting (8 at 16 rows a group, 16 at 32). While
-the next group arrives for another bank, port A writes the new bank and port B drains the old one,
-so the backlog moves from bank to bank and grows only when consecutive groups hash to the same bank.
-Sixteen fixed queues of 4 rows hold the same 64 rows, but the first burst fills its queue and stalls
-all ingest (1.54 rows a cycle at 8 rows a group in the queue simulation of R6). A shared store of 64
-rows lets one bank's backlog take most of it and gave 2.00 rows a cycle up to 16 rows a group and
-1.99 at 32. The store costs 64 x 128 = 8,192 data flops, the largest item in the scheduler, so we
-keep it at 64.
+bank writes one a cycle. Every burst thus leaves 4 rows waiting (8 at 16 rows a group, 16 at 32).
+While the next group arrives for another bank, port A writes the new bank and port B drains the old
+one, so the backlog moves from bank to bank and grows only when consecutive groups hash to the same
+bank. Sixteen fixed queues of 4 rows hold the same 64 rows, but the first burst fills its queue and
+stalls all ingest (1.54 rows a cycle at 8 rows a group in the queue simulation of R6). A shared
+store of 64 rows lets one bank's backlog take most of it and gave 2.00 rows a cycle up to 16 rows a
+group and 1.99 at 32. The store costs 64 x 128 = 8,192 data flops, the largest item in the
+scheduler, and we keep it at 64.
 
 Leaf buffer depth
 -----------------
 
 A slot freed by a pop is refilled three edges later: the request from the registered occupancy, the
 bank input register, and the SRAM read, after which the leaf loads the row. A leaf that feeds the
-root every cycle (a partition with a single run) has three rows in flight, so it holds the loop
-plus one row, 4 rows. A one-engine model drained 0.50, 0.75 and 0.99 rows a cycle at depths 2, 3 and
-4 (R8). A shorter loop would save 16 rows an engine, but it would need a request from the
-registered occupancy to reach the SRAM's address pins in one cycle.
+root every cycle (a partition with a single run) has three rows in flight. It holds the loop plus
+one row, 4 rows. A one-engine model drained 0.50, 0.75 and 0.99 rows a cycle at depths 2, 3 and 4
+(R8). A shorter loop would save 16 rows an engine, but it would need a request from the registered
+occupancy to reach the SRAM's address pins in one cycle.
 
 Survivor FIFO depth
 -------------------
 
 Survivors come in bursts. In a balanced batch with 16 runs of 8 rows a group, a group has 128 rows
-and its first N leave the tree as survivors. Every engine meets such groups at the same time, so all
-engines offer a row a cycle while the result port takes two. With 4 engines and N = 32 the 128
-survivors take 64 cycles, and a stalled engine needs 160 cycles for the group, 0.80 rows a cycle
+and its first N leave the tree as survivors. Every engine meets such groups at the same time, and
+then all engines offer a row a cycle while the result port takes two. With 4 engines and N = 32 the
+128 survivors take 64 cycles, and a stalled engine needs 160 cycles for the group, 0.80 rows a cycle
 (0.89 at 3 engines).
 
 A FIFO per engine lets the tree run on. During a burst of N cycles each engine gets 2/E of the port,
 so its FIFO grows by N(E - 2)/E rows. The truncated rest of the group drains it. At N = 64 that is
 64(E - 2)/E, and 2 more entries cover the registered ``row_ready``. Two engines never offer more
-than the port's two rows a cycle, so they need only the 2 entries.
+than the port's two rows a cycle and need only the 2 entries.
 
 .. list-table::
    :header-rows: 1
@@ -567,10 +567,10 @@ Throughput figures.
 Batch size for random groups
 ----------------------------
 
-All rows of a group go to one partition, so the hashed unit is the group, not the row. A bank holds
-256 rows and 16 runs. The usable batch therefore falls with the rows a group has over all runs, from
-about 3,360 rows at one row a group to 384 rows at 128. A group of 256 rows in runs of 8 spans 32
-runs and overflows alone. The host guidance and the model that gives it are in Sialkota-TNM
+The hashed unit is the group, not the row, because all rows of a group go to one partition. A bank
+holds 256 rows and 16 runs. The usable batch therefore falls with the rows a group has over all
+runs, from about 3,360 rows at one row a group to 384 rows at 128. A group of 256 rows in runs of 8
+spans 32 runs and overflows alone. The host guidance and the model that gives it are in Sialkota-TNM
 interface, section Host batch size.
 
 Floorplan
@@ -613,15 +613,15 @@ Layers and power grid
 =====================
 
 Signals route on M2 to M7. M1 carries the cell rails. The grid is VDD and VSS straps on M6
-(horizontal) and M7 (vertical), shared with signals. M7 straps reach the M1 rails through via stacks,
-and reach the macros' M4 supply pins the same way. Feed points on the M7 straps stand for the chip
-above.
+(horizontal) and M7 (vertical), shared with signals. M7 straps reach the M1 rails through via
+stacks, and reach the macros' M4 supply pins the same way. Feed points on the M7 straps stand for
+the chip above.
 
-The stack script (``flow/platform/derive_stack.py``) derives the seven-layer platform from a run-time
-copy of the kit's technology LEF. It removes M8, M9, V7 and V8, with the vias, via rules and tracks
-that name them. V9 and Pad have no metal below once M9 is gone, so they go too. Nothing else
-changes, so the kit's DRC and LVS decks still apply. A check on the GDS fails on any shape of V7,
-M8, V8, M9 or V9.
+The stack script (``flow/platform/derive_stack.py``) derives the seven-layer platform from a
+run-time copy of the kit's technology LEF. It removes M8, M9, V7 and V8, with the vias, via rules
+and tracks that name them. V9 and Pad go too, as they have no metal below once M9 is gone. Nothing
+else changes, so the kit's DRC and LVS decks still apply. A check on the GDS fails on any shape of
+V7, M8, V8, M9 or V9.
 
 Static IR uses 3.0 mW for each bank and 1.0 mW for the descriptor SRAM (estimates, since the SRAM
 models are abstract) and the activity of the workload run for the cells. The limit is 3% of the
