@@ -48,6 +48,11 @@ module tnm
   // Chains are stitched in layout.
   assign scan_out = '0;
 
+  // CLOCK GATE TEST ENABLE
+  logic gate_test_enable;
+
+  assign gate_test_enable = scan_en | scan_mode;
+
   // INGEST
   logic         beat_valid;
   logic         beat_ready;
@@ -64,7 +69,7 @@ module tnm
   tnm_ingest u_ingest (
     .clk           (core_clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .scan_en       (gate_test_enable),
     .ingest_tdata  (ingest_tdata),
     .ingest_tkeep  (ingest_tkeep),
     .ingest_tuser  (ingest_tuser),
@@ -100,7 +105,7 @@ module tnm
   tnm_partitioner u_partitioner (
     .clk            (core_clk),
     .reset_n        (reset_n),
-    .scan_en        (scan_en),
+    .scan_en        (gate_test_enable),
     .in_valid       (beat_valid),
     .in_ready       (beat_ready),
     .in_rows        (beat_rows),
@@ -144,7 +149,7 @@ module tnm
   tnm_write_scheduler u_write_scheduler (
     .clk                      (core_clk),
     .reset_n                  (reset_n),
-    .scan_en                  (scan_en),
+    .scan_en                  (gate_test_enable),
     .in_valid                 (hashed_valid),
     .in_ready                 (hashed_ready),
     .in_rows                  (hashed_rows),
@@ -185,7 +190,7 @@ module tnm
     ) u_bank (
       .clk             (core_clk),
       .reset_n         (reset_n),
-      .scan_en         (scan_en),
+      .scan_en         (gate_test_enable),
       .write_a_valid   (write_a_valid),
       .write_a_bank    (write_a_bank),
       .write_a_address (write_a_address),
@@ -212,7 +217,7 @@ module tnm
   ) u_descriptor_store (
     .clk              (core_clk),
     .reset_n          (reset_n),
-    .scan_en          (scan_en),
+    .scan_en          (gate_test_enable),
     .write_valid      (descriptor_write_valid),
     .write_address    (descriptor_write_address),
     .write_data       (descriptor_write_data),
@@ -265,7 +270,7 @@ module tnm
     ) u_merge_engine (
       .clk              (core_clk),
       .reset_n          (reset_n),
-      .scan_en          (scan_en),
+      .scan_en          (gate_test_enable),
       .start            (engine_start),
       .n                (merge_n),
       .run_count        (run_count[FIRST+COUNT-1:FIRST]),
@@ -296,7 +301,7 @@ module tnm
   ) u_result (
     .clk           (core_clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
+    .scan_en       (gate_test_enable),
     .row_valid     (engine_row_valid),
     .row_data      (engine_row_data),
     .row_ready     (engine_row_ready),
