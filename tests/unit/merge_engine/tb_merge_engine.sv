@@ -432,6 +432,10 @@ module tb_merge_engine;
       $display("MISS %s: done fell without a start", name);
       errors++;
     end
+    if (last_accept >= after_last || last_pop >= after_last) begin
+      $display("MISS %s: rows moved after done rose", name);
+      errors++;
+    end
     if (pops != 0 && after_last - (last_accept > last_pop ? last_accept : last_pop) > 4) begin
       $display("MISS %s: done rose %0d cycles after the last row", name,
                after_last - (last_accept > last_pop ? last_accept : last_pop));
