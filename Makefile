@@ -1,0 +1,90 @@
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+FLOW_WORK := $(BUILD)/flow
+PLATFORM_COPY := $(BUILD)/platform/asap7_m7
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tnm/base
+
+-include tools/tools.mk
+-include $(FLOW_WORK)/local.mk
+
+SYNTH_DIR ?= build/synth
+NETLIST ?= $(SYNTH_DIR)/tnm.v
+FLOW_SDC ?= $(ROOT)/constraints/tnm_func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+# The platform sets its own list with '=', so ours goes on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/tnm/config.mk WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 \
+	TNM_NETLIST=$(abspath $(NETLIST)) TNM_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: platform floorplan place cts route gds clean check-floorplan picture
+
+# PLATFORM
+platform: $(PLATFORM_COPY)/config.mk
+
+$(PLATFORM_COPY)/config.mk: flow/platform/derive_stack.py
+	$(PYTHON) flow/platform/derive_stack.py --out $(PLATFORM_COPY)
+
+# FLOW INPUTS
+# The flow's own synthesis step is bypassed: the netlist and SDC are copied in as its results.
+$(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp -p $(NETLIST) $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp -p $(FLOW_SDC) $@
+
+FLOW_INPUTS = platform $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# STAGES
+floorplan: $(FLOW_INPUTS)
+	$(FLOW) floorplan
+	$(FLOW) 2_floorplan.odb.def
+
+place: $(FLOW_INPUTS)
+	$(FLOW) place
+	$(FLOW) 3_place.odb.def
+
+cts: $(FLOW_INPUTS)
+	$(FLOW) cts
+	$(FLOW) 4_cts.odb.def
+
+route: $(FLOW_INPUTS)
+	$(FLOW) route
+	$(FLOW) 5_route.odb.def
+
+gds: $(FLOW_INPUTS)
+	$(FLOW) finish
+
+# CHECKS
+CHECK_DEF ?= $(FLOW_RESULTS)/3_place.odb.def
+FLIPPED_DEF = $(FLOW_WORK)/checks/flipped_bank.def
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan-def $(FLOW_RESULTS)/2_floorplan.odb.def \
+	--platform $(PLATFORM_COPY)
+
+# The floorplan check must also fail on a copy of the layout whose mirrored banks are turned back.
+check-floorplan:
+	$(CHECK_FLOORPLAN) --def $(CHECK_DEF)
+	$(PYTHON) scripts/grid_share.py --def $(CHECK_DEF)
+	mkdir -p $(dir $(FLIPPED_DEF))
+	sed '/ fakeram_256x128 /s/) FN ;/) N ;/' $(CHECK_DEF) > $(FLIPPED_DEF)
+	if $(CHECK_FLOORPLAN) --def $(FLIPPED_DEF) > $(FLIPPED_DEF).txt; then \
+	  echo "check_floorplan passed a layout with flipped banks"; exit 1; \
+	else grep FAIL $(FLIPPED_DEF).txt; fi
+
+clean:
+	rm -rf $(FLOW_WORK)/results/asap7/tnm $(FLOW_WORK)/logs/asap7/tnm \
+		$(FLOW_WORK)/reports/asap7/tnm $(FLOW_WORK)/objects/asap7/tnm
+
+# PICTURE
+LAYOUT_DEF ?= $(FLOW_RESULTS)/3_place.odb.def
+
+picture:
+	QT_QPA_PLATFORM=offscreen PLATFORM_COPY=$(PLATFORM_COPY) LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) \
+	  LAYOUT_IMAGE=$(ROOT)/doc/layout.png openroad -exit -no_init flow/tnm/picture.tcl

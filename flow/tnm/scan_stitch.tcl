@@ -1,0 +1,98 @@
+# SCAN CHAINS
+# Flops are dealt into 16 columns of equal count by x. Each chain climbs the west half of its column
+# and comes back down the east half, so both ends lie near the pins on the south edge.
+set block [ord::get_db_block]
+set chains 16
+
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match "SDFH*" [[$inst getMaster] getName]] } {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set count [llength $flops]
+if { $count < $chains } {
+  utl::error FLW 30 "only $count scan flops"
+}
+
+proc serpentine { column } {
+  set west {}
+  set east {}
+  foreach flop [lsort -integer -index 1 $column] {
+    if { [llength $west] < [llength $column] / 2 } {
+      lappend west $flop
+    } else {
+      lappend east $flop
+    }
+  }
+  return [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]]
+}
+
+# STITCH
+proc net_of { block iterm name } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A net that drives nothing is removed with its driver, and so on back through buffers, which takes
+# the tie and any port buffer off a scan output.
+proc remove_dead_drivers { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_drivers $input
+  }
+}
+
+set start 0
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set size [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+  set column [serpentine [lrange $flops $start [expr {$start + $size - 1}]]]
+  incr start $size
+  lappend lengths $size
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set previous [$scan_in getNet]
+  foreach flop $column {
+    set inst [lindex $flop 0]
+    set si [$inst findITerm SI]
+    if { [$si getNet] != "NULL" } {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [net_of $block [$inst findITerm QN] "scan_chain${chain}_[$inst getId]"]
+  }
+
+  # The RTL ties scan_out low. The tie comes off and the port moves to the last flop's output.
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  remove_dead_drivers $tied
+}
+puts "Scan chains: $count flops in $chains chains of [lindex $lengths end] to [lindex $lengths 0]"

@@ -1,0 +1,24 @@
+# PLACEMENT GRID
+set site_width 0.054
+set row_height 0.27
+
+# Core corner on the row, site and M4 track grids, so macros flush with the core stay on all three.
+set margin_x 4.32
+set margin_y 2.16
+set macro_grid_y 2.16
+
+# BANKS
+set bank_master fakeram_256x128
+set descriptor_master fakeram7_256x32
+set bank_channel 10.0              ;# between the pin edges of a facing pair
+set macro_keepout 1.0              ;# rows cut round every macro
+
+# POWER GRID
+set m7_width 0.544
+set m7_pitch 8.0                   ;# per net, 125 tracks
+set m7_pair_tracks 62              ;# VSS sits 62 tracks east of VDD
+set m6_width 0.288
+set m6_pitch 8.64                  ;# per net, 32 rows and 135 tracks
+set m6_pair_rows 15                ;# VDD sits 15 rows above VSS
+set feed_every 5                   ;# fed M7 straps of each net
+set feed_pitch_y 40.0
