@@ -630,7 +630,7 @@ module tnm_front_tb;
     send_config(7'd1, 1'b0, 32'h0, 1'b1, 2'b00);
     wait_drained("random batches");
 
-    $display("front: %0d data beats and %0d configuration beats checked, %0d dropped, %0d hold cycles,",
+    $display("front: %0d data beats and %0d configuration beats checked, %0d dropped, %0d hold cycles",
              checked_beats, checked_configs, dropped_beats, hold_cycles);
     $display("front: %0d edges in reset, %0d transfers in the first cycle after reset",
              reset_edges, first_cycle_transfers);
