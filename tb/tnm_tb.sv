@@ -1,0 +1,1139 @@
+module tnm_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tnm_pkg::*;
+  import tnm_tb_pkg::*;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_TOGGLE = 2;
+  localparam int READY_STALLS = 3;
+
+  localparam int STALL_LIMIT = 20000;      // cycles without a handshake while work is pending
+  // The first edge that samples rst_n high is edge R. The internal reset ends after edge R+1, so the first
+  // beat can be taken at edge R+2 and never earlier. The bench offers a beat from release and expects it
+  // taken exactly there, which makes it an access in the first cycle after the reset ends.
+  localparam int RELEASE_EDGE = 3;         // sample points from rst_n release to edge R+2
+
+  // PORTS
+  logic         clk;
+  logic         scan_clk;
+  logic         rst_n;
+  logic [15:0]  scan_out;
+  logic [255:0] ingest_tdata;
+  logic [1:0]   ingest_tkeep;
+  logic         ingest_tuser;
+  logic         ingest_tlast;
+  logic         ingest_tvalid;
+  logic         ingest_tready;
+  logic [255:0] result_tdata;
+  logic [1:0]   result_tkeep;
+  logic         result_tuser;
+  logic         result_tlast;
+  logic         result_tvalid;
+  logic         result_tready;
+
+  tnm dut (
+    .clk           (clk),
+    .scan_clk      (scan_clk),
+    .rst_n         (rst_n),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out),
+    .ingest_tdata  (ingest_tdata),
+    .ingest_tkeep  (ingest_tkeep),
+    .ingest_tuser  (ingest_tuser),
+    .ingest_tlast  (ingest_tlast),
+    .ingest_tvalid (ingest_tvalid),
+    .ingest_tready (ingest_tready),
+    .result_tdata  (result_tdata),
+    .result_tkeep  (result_tkeep),
+    .result_tuser  (result_tuser),
+    .result_tlast  (result_tlast),
+    .result_tvalid (result_tvalid),
+    .result_tready (result_tready)
+  );
+
+  // SETTINGS
+  string   test = "workload";
+  int      seed = 1;
+  realtime period = 0.714;
+  longint  cycle_limit = 400000;
+  int      gap_percent = 0;                // chance that the driver leaves a cycle idle
+  int      ready_mode = READY_HIGH;
+  int      ready_percent = 100;
+
+  // STATE
+  tnm_tb_model model;
+  longint       cycle = 0;
+  bit           running = 0;
+  bit           failed = 0;
+  beat_t        outgoing[$];
+  beat_t        offered = '0;
+  bit           offering = 0;
+  bit           taken = 0;
+  bit           hold = 0;                  // closing beat taken, last result beat not yet
+  bit           result_waiting = 0;        // result beat offered and not taken at the last edge
+  logic [259:0] result_offered = '0;
+  bit           stalled = 0;
+  longint       idle_cycles = 0;
+  bit           release_watch = 0;
+  longint       released_cycle = 0;
+  longint       release_edges = -1;
+  int unsigned  next_reference = 0;
+  bit           used_groups[logic [31:0]];
+
+  // CHECKS
+  function automatic void fail(string reason);
+    if (failed) begin
+      return;
+    end
+    failed = 1;
+    $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test, cycle);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic bit pending_work();
+    return outgoing.size() > 0 || offering || model.waiting.size() > 0;
+  endfunction
+
+  // Samples the ports just ahead of each rising edge, so every value seen here is the one the edge takes.
+  function automatic void sample();
+    beat_t beat;
+    bit closing;
+    bit done;
+    string fault;
+
+    cycle++;
+    if (failed) begin
+      return;
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      return;
+    end
+
+    if (rst_n !== 1'b1) begin
+      if (ingest_tready !== 1'b0 || result_tvalid !== 1'b0) begin
+        fail($sformatf("a port can hand over while rst_n is low (ingest_tready %b, result_tvalid %b)",
+                       ingest_tready, result_tvalid));
+      end
+      taken = 0;
+      result_waiting = 0;
+      return;
+    end
+
+    if (release_watch) begin
+      if (ingest_tready === 1'b1 && cycle - released_cycle < RELEASE_EDGE) begin
+        fail("ingest_tready high while the internal reset is still asserted");
+      end else if (ingest_tready === 1'b1) begin
+        release_watch = 0;
+        release_edges = cycle - released_cycle;
+        if (ingest_tvalid !== 1'b1) begin
+          fail("no beat was offered when ingest_tready first rose after reset");
+        end
+      end else if (cycle - released_cycle >= RELEASE_EDGE) begin
+        fail("ingest_tready low in the first cycle after the internal reset ended");
+      end
+    end
+
+    if (hold && ingest_tready !== 1'b0) begin
+      fail("ingest_tready high after a closing configuration beat, before the batch's last result beat");
+      return;
+    end
+
+    if (result_waiting) begin
+      if (result_tvalid !== 1'b1) begin
+        fail("result_tvalid fell before its beat was taken");
+      end else if ({result_tuser, result_tlast, result_tkeep, result_tdata} !== result_offered) begin
+        fail($sformatf("result beat changed while it waited for result_tready: %h became %h", result_offered,
+                       {result_tuser, result_tlast, result_tkeep, result_tdata}));
+      end
+    end
+    result_waiting = (result_tvalid === 1'b1) && (result_tready !== 1'b1);
+    result_offered = {result_tuser, result_tlast, result_tkeep, result_tdata};
+
+    taken = 0;
+    closing = 0;
+    if (ingest_tvalid === 1'b1 && ingest_tready === 1'b1) begin
+      beat.user = ingest_tuser;
+      beat.last = ingest_tlast;
+      beat.keep = ingest_tkeep;
+      beat.data = ingest_tdata;
+      taken = 1;
+      closing = model.accept(beat, cycle);
+      idle_cycles = 0;
+    end
+
+    if (result_tvalid === 1'b1 && result_tready === 1'b1) begin
+      fault = model.check(result_tdata, result_tkeep, result_tlast, result_tuser, cycle, done);
+      if (fault != "") begin
+        fail(fault);
+        return;
+      end
+      if (done) begin
+        hold = 0;
+        report_batch(model.finished[model.finished.size() - 1]);
+      end
+      idle_cycles = 0;
+    end
+
+    if (closing) begin
+      hold = 1;
+    end
+
+    if (pending_work()) begin
+      idle_cycles++;
+      if (idle_cycles > STALL_LIMIT) begin
+        fail($sformatf("watchdog: no handshake for %0d cycles (%0d beats to send, %0d batches owed)",
+                       STALL_LIMIT, outgoing.size() + offering, model.waiting.size()));
+      end
+    end else begin
+      idle_cycles = 0;
+    end
+  endfunction
+
+  function automatic void report_batch(tnm_tb_batch batch);
+    $display("batch %0d: N %0d, seed %h, %0d rows in, %0d survivors, overflow %0d, %0d result beats, ingest %.3f rows/cycle, merge %0d cycles",
+             batch.index, batch.n, batch.seed, batch.rows_offered, batch.survivors, batch.overflow, batch.result_beats,
+             batch.ingest_rate(), batch.merge_cycles());
+  endfunction
+
+  // Drives the inputs at each falling edge.
+  function automatic void drive();
+    if (rst_n !== 1'b1) begin
+      // A data beat with rows stays offered through reset. Taking it would leave an orphan row and a false overflow.
+      ingest_tvalid = 1'b1;
+      ingest_tuser = 1'b0;
+      ingest_tlast = 1'b0;
+      ingest_tkeep = 2'b11;
+      ingest_tdata = {8{$urandom()}};
+      result_tready = 1'b1;
+      return;
+    end
+
+    if (taken) begin
+      offering = 0;
+      taken = 0;
+    end
+    if (!offering && outgoing.size() > 0 && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
+      offered = outgoing.pop_front();
+      offering = 1;
+    end
+    if (offering) begin
+      ingest_tvalid = 1'b1;
+      ingest_tuser = offered.user;
+      ingest_tlast = offered.last;
+      ingest_tkeep = offered.keep;
+      ingest_tdata = offered.data;
+    end else begin
+      ingest_tvalid = 1'b0;
+      ingest_tuser = 1'($urandom());
+      ingest_tlast = 1'($urandom());
+      ingest_tkeep = 2'($urandom());
+      ingest_tdata = {8{$urandom()}};
+    end
+
+    case (ready_mode)
+      READY_RANDOM: result_tready = ($urandom_range(99) < ready_percent);
+      READY_TOGGLE: result_tready = !result_tready;
+      READY_STALLS: begin
+        if ($urandom_range(99) < 8) begin
+          stalled = !stalled;
+        end
+        result_tready = !stalled;
+      end
+      default: result_tready = 1'b1;
+    endcase
+  endfunction
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    wait (running);
+    forever begin
+      #(period / 2);
+      sample();
+      clk = 1'b1;
+      #(period / 2);
+      clk = 1'b0;
+      drive();
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5;
+      scan_clk = !scan_clk;
+    end
+  end
+
+  // RESET
+  // Asserts rst_n between edges, drops what the bench's own stream models hold, and releases it a quarter
+  // period after an edge with the beats of after ready to go.
+  task automatic pulse_reset(real phase, int cycles, tnm_tb_stimulus after);
+    @(posedge clk);
+    #(period * phase);
+    rst_n = 1'b0;
+    #0.001;
+    if (ingest_tready !== 1'b0 || result_tvalid !== 1'b0) begin
+      fail("ingest_tready or result_tvalid stayed high after rst_n fell");
+    end
+    outgoing.delete();
+    offering = 0;
+    taken = 0;
+    hold = 0;
+    result_waiting = 0;
+    release_watch = 0;
+    model.reset();
+    drive();
+
+    repeat (cycles) begin
+      @(posedge clk);
+    end
+    #(period / 4);
+    if (after != null) begin
+      foreach (after.beats[index]) begin
+        outgoing.push_back(after.beats[index]);
+      end
+    end
+    rst_n = 1'b1;
+    released_cycle = cycle;
+    release_watch = 1;
+    drive();
+  endtask
+
+  // SEQUENCES
+  task automatic send(tnm_tb_stimulus stimulus);
+    foreach (stimulus.beats[index]) begin
+      outgoing.push_back(stimulus.beats[index]);
+    end
+  endtask
+
+  task automatic wait_drained();
+    while (pending_work() && !failed) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic row_t new_row(logic [31:0] group, logic [63:0] key);
+    next_reference++;
+    return {group, key, next_reference};
+  endfunction
+
+  function automatic logic [63:0] random_key(int range);
+    if (range > 0) begin
+      return 64'($urandom_range(range - 1));
+    end
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // A group id not used before in this run, hashed to partition under seed (any partition when partition < 0,
+  // any but -partition - 2 when partition < -1).
+  function automatic logic [31:0] fresh_group(int partition, logic [31:0] seed);
+    logic [31:0] group;
+    int hashed;
+    forever begin
+      group = $urandom();
+      hashed = partition_of(group, seed);
+      if (!used_groups.exists(group) && (partition == -1 || (partition >= 0 && hashed == partition)
+                                         || (partition < -1 && hashed != -partition - 2))) begin
+        break;
+      end
+    end
+    used_groups[group] = 1;
+    return group;
+  endfunction
+
+  // Sends entries {run, group, rows}, each run in ascending group order.
+  function automatic void emit_runs(tnm_tb_stimulus stimulus, logic [71:0] entries[$], int run_count, int key_range);
+    int rows;
+    for (int run = 0; run < run_count; run++) begin
+      rows = 0;
+      foreach (entries[index]) begin
+        if (int'(entries[index][71:64]) == run) begin
+          for (int row = 0; row < int'(entries[index][31:0]); row++) begin
+            stimulus.add(new_row(entries[index][63:32], random_key(key_range)));
+            rows++;
+          end
+        end
+      end
+      if (rows > 0) begin
+        stimulus.end_run();
+      end
+    end
+  endfunction
+
+  function automatic bit last_of_engine(int partition);
+    return owner_of(partition) != owner_of((partition + 1) % PARTITIONS) || partition == PARTITIONS - 1;
+  endfunction
+
+  // Exactly 256 rows in every partition, in groups of group_rows spread evenly over group_runs runs; group k of a
+  // partition starts in run k * group_runs (modulo run_count). With small_tail the last row of the highest group in each engine's last
+  // partition moves into a group of its own with a higher id, so that with any N the engine's last row out of its
+  // tree survives and shows at the port.
+  function automatic void balanced_batch(tnm_tb_stimulus stimulus, logic [31:0] seed, int group_rows, int group_runs,
+                                         int run_count, bit small_tail);
+    logic [71:0] entries[$];
+    logic [31:0] members[$];
+    int per_partition;
+    int chunk;
+    int run;
+    bit tail;
+    per_partition = BANK_ROWS / group_rows;
+    chunk = group_rows / group_runs;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      tail = small_tail && last_of_engine(partition);
+      members.delete();
+      for (int index = 0; index < per_partition + tail; index++) begin
+        members.push_back(fresh_group(partition, seed));
+      end
+      members.sort();
+      for (int index = 0; index < per_partition; index++) begin
+        for (int part = 0; part < group_runs; part++) begin
+          run = (index * group_runs + part) % run_count;
+          if (tail && index == per_partition - 1 && part == group_runs - 1) begin
+            entries.push_back({8'(run), members[index], 32'(chunk - 1)});
+            entries.push_back({8'(run), members[per_partition], 32'd1});
+          end else begin
+            entries.push_back({8'(run), members[index], 32'(chunk)});
+          end
+        end
+      end
+    end
+    emit_runs(stimulus, entries, run_count, 0);
+  endfunction
+
+  // Every row in one partition, group k in run k.
+  function automatic void partition_batch(tnm_tb_stimulus stimulus, logic [31:0] seed, int partition, int total_rows,
+                                          int group_rows, int run_count);
+    logic [71:0] entries[$];
+    logic [31:0] members[$];
+    int rows;
+    for (int index = 0; index * group_rows < total_rows; index++) begin
+      members.push_back(fresh_group(partition, seed));
+    end
+    members.sort();
+    foreach (members[index]) begin
+      rows = (total_rows < group_rows) ? total_rows : group_rows;
+      entries.push_back({8'(index % run_count), members[index], 32'(rows)});
+      total_rows -= rows;
+    end
+    emit_runs(stimulus, entries, run_count, 0);
+  endfunction
+
+  // Random groups of 1 to largest rows, each row in a random run. partition is as for fresh_group.
+  function automatic void random_batch(tnm_tb_stimulus stimulus, int total_rows, int run_count, int largest,
+                                       int key_range, int partition = -1, logic [31:0] seed = '0);
+    logic [131:0] placed[$];
+    logic [31:0] group;
+    int size;
+    int rows;
+    while (total_rows > 0) begin
+      group = fresh_group(partition, seed);
+      size = $urandom_range(largest, 1);
+      if (size > total_rows) begin
+        size = total_rows;
+      end
+      for (int row = 0; row < size; row++) begin
+        placed.push_back({4'($urandom_range(run_count - 1)), new_row(group, random_key(key_range))});
+      end
+      total_rows -= size;
+    end
+    for (int run = 0; run < run_count; run++) begin
+      rows = 0;
+      foreach (placed[index]) begin
+        if (int'(placed[index][131:128]) == run) begin
+          stimulus.add(placed[index][127:0]);
+          rows++;
+        end
+      end
+      if (rows > 0) begin
+        stimulus.end_run();
+      end
+    end
+  endfunction
+
+  function automatic void expect_that(bit condition, string what);
+    if (!condition) begin
+      fail($sformatf("test set-up: %s", what));
+    end
+  endfunction
+
+  function automatic tnm_tb_batch finished_batch(int index);
+    if (index >= model.finished.size()) begin
+      fail($sformatf("batch %0d of the run never finished", index));
+      return null;
+    end
+    return model.finished[index];
+  endfunction
+
+  function automatic void print_engines(tnm_tb_batch batch);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      $display("engine %0d: %0d rows merged, survivors at the port from cycle %0d to %0d, %.3f rows/cycle", engine,
+               batch.engine_rows(engine), batch.engine_first[engine], batch.engine_last[engine], batch.engine_drain(engine));
+    end
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    tnm_tb_stimulus stimulus;
+    tnm_tb_batch balanced;
+    tnm_tb_batch burst;
+    tnm_tb_batch worst;
+    logic [31:0] seeds[3];
+    real drain;
+    seeds[0] = 32'h5EED_0017;
+    seeds[1] = 32'h2F6B_91C7;
+    seeds[2] = 32'hC0DE_0B0A;
+
+    // Balanced batch at a balanced N, then balanced groups of 128 rows at N = 32 (the survivor burst), then one
+    // partition alone.
+    stimulus = new();
+    stimulus.configure(2, 1, seeds[0]);
+    balanced_batch(stimulus, seeds[0], 8, 1, RUNS, 1);
+    stimulus.configure(32, 1, seeds[1]);
+    balanced_batch(stimulus, seeds[1], 128, RUNS, RUNS, 1);
+    stimulus.configure(1, 1, seeds[2]);
+    partition_batch(stimulus, seeds[2], 9, BANK_ROWS, 8, RUNS);
+    stimulus.configure(1, 0, '0);
+    send(stimulus);
+    wait_drained();
+
+    balanced = finished_batch(0);
+    burst = finished_batch(1);
+    worst = finished_batch(2);
+    if (failed) begin
+      return;
+    end
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      expect_that(balanced.partition_rows[partition] == BANK_ROWS && burst.partition_rows[partition] == BANK_ROWS,
+                  "the balanced batches must fill every bank");
+    end
+    expect_that(!balanced.overflow && !burst.overflow, "the balanced batches must not overflow");
+    expect_that(!worst.overflow && worst.partition_rows[9] == BANK_ROWS, "the worst batch must fill one bank");
+    print_engines(balanced);
+    print_engines(burst);
+    drain = (balanced.drain_rate() < burst.drain_rate()) ? balanced.drain_rate() : burst.drain_rate();
+    $display("FIGURE ingest_rows_per_cycle %.4f", balanced.ingest_rate());
+    $display("FIGURE small_n_drain_rows_per_cycle %.4f", balanced.drain_rate());
+    $display("FIGURE burst_drain_rows_per_cycle %.4f", burst.drain_rate());
+    $display("FIGURE drain_rows_per_cycle %.4f", drain);
+    $display("FIGURE worst_ingest_rows_per_cycle %.4f", worst.ingest_rate());
+  endtask
+
+  // RESULT BACK-PRESSURE
+  task automatic test_ready_random();
+    tnm_tb_stimulus stimulus;
+    int modes[6];
+    int percents[6];
+    modes = '{READY_RANDOM, READY_TOGGLE, READY_STALLS, READY_RANDOM, READY_TOGGLE, READY_RANDOM};
+    percents = '{50, 100, 100, 85, 100, 30};
+    gap_percent = 25;
+    for (int batch = 0; batch < 6; batch++) begin
+      stimulus = new();
+      stimulus.loose = batch[0];
+      stimulus.noisy = 1;
+      stimulus.configure(7'($urandom_range(70)), 1, $urandom());
+      random_batch(stimulus, $urandom_range(1400, 700), $urandom_range(RUNS, 1), $urandom_range(24, 1),
+                   (batch == 2) ? 4 : 0);
+      stimulus.configure(7'($urandom()), 0, $urandom());
+      ready_mode = modes[batch];
+      ready_percent = percents[batch];
+      send(stimulus);
+      wait_drained();
+    end
+  endtask
+
+  // RESET IN MID-TRAFFIC
+  task automatic test_reset();
+    tnm_tb_stimulus stimulus;
+    tnm_tb_stimulus after;
+    tnm_tb_batch batch;
+
+    // Mid-ingest: the first beat after release is a data beat, which must be dropped as an orphan because
+    // reset leaves no batch open, so the batch after it reports overflow.
+    stimulus = new();
+    stimulus.configure(4, 1, 32'h1F2E_3D4C);
+    random_batch(stimulus, 2400, 8, 10, 0);
+    stimulus.configure(4, 0, '0);
+    send(stimulus);
+    while (!failed && (model.current == null || model.current.rows_offered < 800)) begin
+      @(posedge clk);
+    end
+    after = new();
+    after.stray(2'b11, 1'b0);
+    after.configure(5, 1, 32'h7A6B_5C4D);
+    random_batch(after, 900, 5, 12, 0);
+    after.configure(5, 0, '0);
+    pulse_reset(0.3, 6, after);
+    wait_drained();
+    $display("mid-ingest reset: the first beat after release was taken %0d edges later", release_edges);
+    batch = finished_batch(0);
+    if (failed) begin
+      return;
+    end
+    expect_that(batch.overflow, "the batch after the mid-ingest reset must report the orphan row");
+
+    // Mid-drain: reset while result beats flow, then a full batch from a clean state.
+    stimulus = new();
+    stimulus.configure(3, 1, 32'h0246_8ACE);
+    random_batch(stimulus, 2000, 12, 8, 0);
+    stimulus.configure(3, 0, '0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    send(stimulus);
+    while (!failed && (model.waiting.size() == 0 || model.waiting[0].result_rows * 3 < model.waiting[0].survivors)) begin
+      @(posedge clk);
+    end
+    if (failed) begin
+      return;
+    end
+    $display("mid-drain reset after %0d of %0d survivors", model.waiting[0].result_rows, model.waiting[0].survivors);
+    after = new();
+    after.configure(3, 1, 32'h9BDF_1357);
+    balanced_batch(after, 32'h9BDF_1357, 8, 1, RUNS, 0);
+    after.configure(3, 0, '0);
+    ready_mode = READY_HIGH;
+    pulse_reset(0.6, 5, after);
+    wait_drained();
+    $display("mid-drain reset: the first beat after release was taken %0d edges later", release_edges);
+    batch = finished_batch(1);
+    if (failed) begin
+      return;
+    end
+    expect_that(!batch.overflow && batch.rows_offered == PARTITIONS * BANK_ROWS, "the full batch after reset must fill every bank");
+  endtask
+
+  // BACK-TO-BACK BATCHES
+  task automatic test_batches();
+    tnm_tb_stimulus stimulus;
+    logic [31:0] members[$];
+    logic [31:0] single;
+    logic [31:0] seeds[4];
+    int sizes[$];
+
+    seeds[0] = 32'h1357_9BDF;
+    seeds[1] = 32'h2468_ACE5;
+    seeds[2] = 32'h3C3C_A5A8;
+    single = fresh_group(-1, '0);
+    do begin
+      seeds[3] = $urandom();
+    end while (partition_of(single, seeds[3]) != partition_of(single, seeds[2]) || seeds[3][4:0] == seeds[2][4:0]);
+    for (int index = 0; index < 5; index++) begin
+      members.push_back(fresh_group(-1, '0));
+    end
+    members.sort();
+
+    // Batch 1 ends with a long group that backs up the bank writes, so its last rows and the four groups after
+    // it are still in the queues when the closing beat arrives. Those groups also appear earlier in the batch,
+    // so a row hashed with the next seed would split its group.
+    stimulus = new();
+    stimulus.configure(3, 1, seeds[0]);
+    random_batch(stimulus, 500, 6, 10, 0);
+    foreach (members[index]) begin
+      for (int row = 0; row < 4; row++) begin
+        stimulus.add(new_row(members[index], 64'($urandom_range(999))));
+      end
+    end
+    stimulus.end_run();
+    for (int row = 0; row < 170; row++) begin
+      stimulus.add(new_row(members[0], 64'($urandom_range(99999, 1000))));
+    end
+    for (int index = 1; index < 5; index++) begin
+      for (int row = 0; row < 4; row++) begin
+        stimulus.add(new_row(members[index], 64'($urandom_range(99999, 1000))));
+      end
+    end
+    stimulus.end_run();
+
+    // Batch 2 reuses the groups of batch 1 under another N and seed.
+    stimulus.configure(5, 1, seeds[1]);
+    random_batch(stimulus, 400, 5, 12, 0);
+    foreach (members[index]) begin
+      for (int row = 0; row < 8; row++) begin
+        stimulus.add(new_row(members[index], random_key(0)));
+      end
+    end
+    stimulus.end_run();
+
+    // Batches 3 and 4 hold the same single group in the same partition, the second with fewer rows.
+    stimulus.configure(7, 1, seeds[2]);
+    sizes = '{12, 15, 13};
+    foreach (sizes[run]) begin
+      for (int row = 0; row < sizes[run]; row++) begin
+        stimulus.add(new_row(single, random_key(0)));
+      end
+      stimulus.end_run();
+    end
+    stimulus.configure(20, 1, seeds[3]);
+    sizes = '{6, 7, 6, 6};
+    foreach (sizes[run]) begin
+      for (int row = 0; row < sizes[run]; row++) begin
+        stimulus.add(new_row(single, random_key(0)));
+      end
+      stimulus.end_run();
+    end
+    stimulus.configure(0, 0, '0);
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    send(stimulus);
+    wait_drained();
+    for (int index = 0; index < 4; index++) begin
+      void'(finished_batch(index));
+    end
+  endtask
+
+  // PARTITION LIMITS
+  // Four batches: exactly 256 rows in partition full, then 257, then 16 runs in partition sparse, then 17. Rows of
+  // the other partitions share the batches and must be kept.
+  function automatic void partition_edges(tnm_tb_stimulus stimulus, logic [31:0] seed, int full, int sparse);
+    stimulus.configure(64, 1, seed);
+    partition_batch(stimulus, seed, full, BANK_ROWS, 4, 4);
+    stimulus.configure(64, 1, seed);
+    partition_batch(stimulus, seed, full, BANK_ROWS - 16, 4, 4);
+    random_batch(stimulus, 40, 2, 3, 0, -full - 2, seed);
+    random_batch(stimulus, 17, 1, 1, 0, full, seed);
+    for (int runs = RUNS; runs <= RUNS + 1; runs++) begin
+      stimulus.configure(64, 1, ~seed);
+      for (int run = 0; run < runs; run++) begin
+        for (int row = 0; row < 3; row++) begin
+          stimulus.add(new_row(fresh_group(sparse, ~seed), random_key(0)));
+        end
+        for (int row = 0; row < 10; row++) begin
+          stimulus.add(new_row(fresh_group(-sparse - 2, ~seed), random_key(0)));
+        end
+        stimulus.end_run();
+      end
+    end
+  endfunction
+
+  function automatic void check_partition_edges(int first, int full, int sparse);
+    tnm_tb_batch batches[4];
+    for (int index = 0; index < 4; index++) begin
+      batches[index] = finished_batch(first + index);
+    end
+    if (failed) begin
+      return;
+    end
+    expect_that(!batches[0].overflow && batches[0].partition_rows[full] == BANK_ROWS, "256 rows must fit");
+    expect_that(batches[1].overflow && batches[1].partition_rows[full] == BANK_ROWS, "257 rows must overflow");
+    expect_that(!batches[2].overflow && batches[2].partition_rows[sparse] == 3 * RUNS, "16 runs must fit");
+    expect_that(batches[3].overflow && batches[3].partition_rows[sparse] == 3 * RUNS, "17 runs must overflow");
+  endfunction
+
+  // Groups of group_rows rows, rows_per_run in each of consecutive runs from run 0, hashed at random.
+  function automatic void large_groups(tnm_tb_stimulus stimulus, int groups, int group_rows, int rows_per_run);
+    logic [71:0] entries[$];
+    logic [31:0] group;
+    for (int index = 0; index < groups; index++) begin
+      group = fresh_group(-1, '0);
+      for (int run = 0; run < group_rows / rows_per_run; run++) begin
+        entries.push_back({8'(run), group, 32'(rows_per_run)});
+      end
+    end
+    emit_runs(stimulus, entries, group_rows / rows_per_run, 0);
+  endfunction
+
+  // OVERFLOW
+  task automatic test_overflow();
+    tnm_tb_stimulus stimulus;
+    int full;
+    int sparse;
+    full = 6;
+    sparse = 13;
+    gap_percent = 10;
+    stimulus = new();
+
+    // A full batch of random groups almost always overflows some partition.
+    stimulus.configure(4, 1, $urandom());
+    random_batch(stimulus, PARTITIONS * BANK_ROWS, RUNS, 8, 0);
+    partition_edges(stimulus, 32'hA5A5_0F0F, full, sparse);
+
+    // Whole groups hash together: 25 groups of 128 rows nearly always overflow, 12 of 64 sometimes do.
+    stimulus.configure(16, 1, $urandom());
+    large_groups(stimulus, 25, 128, 8);
+    stimulus.configure(8, 1, $urandom());
+    large_groups(stimulus, 12, 64, 8);
+    stimulus.configure(1, 0, '0);
+    send(stimulus);
+    wait_drained();
+    for (int index = 0; index < 7; index++) begin
+      void'(finished_batch(index));
+    end
+    if (failed) begin
+      return;
+    end
+    expect_that(model.finished[0].overflow, "the random full batch must overflow");
+    check_partition_edges(1, full, sparse);
+  endtask
+
+  // LIMITS
+  task automatic test_limits();
+    tnm_tb_stimulus stimulus;
+    logic [31:0] seed;
+    logic [31:0] group;
+    int sizes[$];
+    int crowded;
+
+    gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    stimulus = new();
+    stimulus.noisy = 1;
+
+    // N out of range and at both ends, with ties on the key.
+    stimulus.configure(0, 1, 32'h0000_1111);
+    random_batch(stimulus, 150, 3, 6, 3);
+    stimulus.configure(64, 1, 32'h2222_0002);
+    sizes = '{64, 65, 80, 3};
+    foreach (sizes[index]) begin
+      group = fresh_group(-1, '0);
+      for (int row = 0; row < sizes[index]; row++) begin
+        stimulus.add(new_row(group, random_key(40)));
+      end
+    end
+    stimulus.end_run();
+    random_batch(stimulus, 120, 2, 70, 0);
+    stimulus.configure(100, 1, 32'h3333_0013);
+    group = fresh_group(-1, '0);
+    for (int row = 0; row < 70; row++) begin
+      stimulus.add(new_row(group, random_key(0)));
+    end
+    stimulus.end_run();
+    random_batch(stimulus, 160, 3, 90, 0);
+    stimulus.configure(1, 1, 32'h4444_001F);
+    random_batch(stimulus, 200, 4, 5, 2);
+
+    // Sixteen runs into one partition with empty runs and runs that miss it in between.
+    seed = 32'h5555_0005;
+    crowded = 3;
+    stimulus.configure(8, 1, seed);
+    for (int run = 0; run < RUNS; run++) begin
+      for (int row = 0; row < 2; row++) begin
+        stimulus.add(new_row(fresh_group(crowded, seed), random_key(0)));
+      end
+      stimulus.end_run();
+      stimulus.empty_run();
+      if (run % 3 == 0) begin
+        stimulus.add(new_row(fresh_group(-crowded - 2, seed), random_key(0)));
+        stimulus.end_run();
+        stimulus.empty_run();
+      end
+    end
+
+    // An empty batch.
+    stimulus.configure(5, 1, 32'h6666_0006);
+    stimulus.configure(5, 0, '0);
+
+    // One-row beats in both rows.
+    stimulus.loose = 1;
+    stimulus.configure(6, 1, 32'h7777_0007);
+    random_batch(stimulus, 300, 6, 9, 0);
+    stimulus.configure(6, 0, '0);
+    stimulus.loose = 0;
+
+    // Empty beats with no batch open are no orphans; beats with rows are.
+    stimulus.stray(2'b00, 1'b1);
+    stimulus.stray(2'b00, 1'b0);
+    stimulus.configure(9, 1, 32'h8888_0008);
+    random_batch(stimulus, 60, 2, 4, 0);
+    stimulus.configure(9, 0, '0);
+    stimulus.stray(2'b11, 1'b0);
+    stimulus.stray(2'b01, 1'b1);
+    stimulus.configure(9, 1, 32'h9999_0009);
+    random_batch(stimulus, 50, 2, 4, 0);
+    stimulus.configure(9, 0, '0);
+    stimulus.stray(2'b10, 1'b1);
+    stimulus.configure(9, 1, 32'hAAAA_000A);
+    stimulus.configure(9, 0, '0);
+
+    // A configuration beat inside a run ends it and starts the next batch.
+    stimulus.configure(4, 1, 32'hBBBB_000B);
+    random_batch(stimulus, 80, 3, 6, 0);
+    for (int row = 0; row < 9; row++) begin
+      stimulus.add(new_row(fresh_group(-1, '0), random_key(0)));
+    end
+    stimulus.end_run(0);
+    stimulus.configure(2, 1, 32'hCCCC_000C);
+    random_batch(stimulus, 40, 2, 5, 0);
+    stimulus.configure(2, 0, '0);
+
+    partition_edges(stimulus, 32'hDDDD_0E1D, 0, 15);
+    stimulus.configure(2, 0, '0);
+
+    send(stimulus);
+    wait_drained();
+    for (int index = 0; index < 16; index++) begin
+      void'(finished_batch(index));
+    end
+    if (failed) begin
+      return;
+    end
+    expect_that(model.finished[0].n == 1 && model.finished[2].n == 64, "N 0 and 100 must clamp to 1 and 64");
+    expect_that(!model.finished[4].overflow && model.finished[4].partition_rows[crowded] == 32, "empty runs must not count");
+    expect_that(model.finished[5].survivors == 0 && !model.finished[5].overflow, "the empty batch has no rows");
+    expect_that(!model.finished[7].overflow, "empty beats with no batch open are no orphans");
+    expect_that(model.finished[8].overflow && model.finished[9].overflow, "orphan rows must set overflow");
+    check_partition_edges(12, 0, 15);
+  endtask
+
+  // ONE RUN
+  task automatic test_one_run();
+    tnm_tb_stimulus stimulus;
+    tnm_tb_batch batch;
+    stimulus = new();
+    stimulus.configure(2, 1, 32'h0E0E_0101);
+    balanced_batch(stimulus, 32'h0E0E_0101, 8, 1, 1, 1);
+    stimulus.configure(2, 0, '0);
+    send(stimulus);
+    wait_drained();
+    batch = finished_batch(0);
+    if (failed) begin
+      return;
+    end
+    print_engines(batch);
+    $display("FIGURE one_run_ingest_rows_per_cycle %.4f", batch.ingest_rate());
+    $display("FIGURE one_run_drain_rows_per_cycle %.4f", batch.drain_rate());
+  endtask
+
+  // EVERY ROW SURVIVES
+  task automatic test_all_survive();
+    tnm_tb_stimulus stimulus;
+    tnm_tb_batch batch;
+    longint ingest_cycles;
+    stimulus = new();
+    stimulus.configure(64, 1, 32'hA11A_0102);
+    balanced_batch(stimulus, 32'hA11A_0102, 8, 1, RUNS, 0);
+    stimulus.configure(64, 0, '0);
+    send(stimulus);
+    wait_drained();
+    batch = finished_batch(0);
+    if (failed) begin
+      return;
+    end
+    expect_that(batch.survivors == PARTITIONS * BANK_ROWS, "every row must survive");
+    ingest_cycles = batch.last_data_cycle - batch.first_data_cycle + 1;
+    print_engines(batch);
+    $display("FIGURE all_survive_ingest_rows_per_cycle %.4f", batch.ingest_rate());
+    $display("FIGURE all_survive_drain_rows_per_cycle %.4f", batch.drain_rate());
+    $display("FIGURE all_survive_merge_cycles %0d", batch.merge_cycles());
+    $display("FIGURE all_survive_batch_rows_per_cycle %.4f",
+             real'(batch.rows_offered) / real'(ingest_cycles + batch.merge_cycles()));
+  endtask
+
+  // 32 ROWS A GROUP
+  task automatic test_groups32();
+    tnm_tb_stimulus stimulus;
+    tnm_tb_batch batch;
+    stimulus = new();
+    stimulus.configure(4, 1, 32'h3232_0020);
+    balanced_batch(stimulus, 32'h3232_0020, 32, 1, RUNS, 1);
+    stimulus.configure(4, 0, '0);
+    send(stimulus);
+    wait_drained();
+    batch = finished_batch(0);
+    if (failed) begin
+      return;
+    end
+    print_engines(batch);
+    $display("FIGURE groups32_ingest_rows_per_cycle %.4f", batch.ingest_rate());
+    $display("FIGURE groups32_drain_rows_per_cycle %.4f", batch.drain_rate());
+  endtask
+
+  // TWO SEEDS
+  // Groups that share one partition under the first seed must spread under a seed with another rotation.
+  task automatic test_seeds();
+    tnm_tb_stimulus stimulus;
+    logic [31:0] first;
+    logic [31:0] second;
+    row_t rows[$];
+    int runs[$];
+    int largest;
+
+    first = 32'h600D_5EE3;
+    second = 32'h600D_5EF1;
+    for (int index = 0; index < 300; index++) begin
+      rows.push_back(new_row(fresh_group(12, first), random_key(0)));
+      runs.push_back($urandom_range(3));
+    end
+    stimulus = new();
+    for (int batch = 0; batch < 2; batch++) begin
+      stimulus.configure(1, 1, batch == 0 ? first : second);
+      for (int run = 0; run < 4; run++) begin
+        foreach (rows[index]) begin
+          if (runs[index] == run) begin
+            stimulus.add(rows[index]);
+          end
+        end
+        stimulus.end_run();
+      end
+    end
+    stimulus.configure(1, 0, '0);
+    gap_percent = 10;
+    send(stimulus);
+    wait_drained();
+    void'(finished_batch(1));
+    if (failed) begin
+      return;
+    end
+    largest = 0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      if (model.finished[1].partition_rows[partition] > largest) begin
+        largest = model.finished[1].partition_rows[partition];
+      end
+    end
+    $display("seed %h: 300 rows in partition 12; seed %h: at most %0d rows in a partition", first, second, largest);
+    expect_that(model.finished[0].overflow && model.finished[0].survivors == BANK_ROWS, "the first seed must crowd one partition");
+    expect_that(!model.finished[1].overflow && model.finished[1].survivors == 300, "the second seed must split the groups");
+  endtask
+
+  // CASE FILES
+  logic [263:0] case_beats [0:8191];
+  logic [127:0] case_rows [0:8191];
+  logic [31:0]  case_batches [0:255];
+
+  // Every case starts from a reset. The model's prediction must agree with the case files, and the block
+  // is checked against the model as in every other run.
+  task automatic test_cases();
+    string names[4];
+    tnm_tb_stimulus stimulus;
+    tnm_tb_batch batch;
+    int beats;
+    int batches;
+    int first;
+    int row;
+    names = '{"balanced", "random_overflow", "mixed", "limits"};
+    gap_percent = 5;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    foreach (names[name]) begin
+      foreach (case_beats[index]) begin
+        case_beats[index] = '1;
+      end
+      foreach (case_batches[index]) begin
+        case_batches[index] = '1;
+      end
+      $readmemh({"tests/cases/", names[name], ".beats.hex"}, case_beats);
+      $readmemh({"tests/cases/", names[name], ".rows.hex"}, case_rows);
+      $readmemh({"tests/cases/", names[name], ".batches.hex"}, case_batches);
+      beats = 0;
+      while (beats < $size(case_beats) && case_beats[beats][263:260] == 4'h0) begin
+        beats++;
+      end
+      batches = 0;
+      while (batches < $size(case_batches) && case_batches[batches][30:13] == '0) begin
+        batches++;
+      end
+      expect_that(beats > 0 && batches > 0, $sformatf("case %s has no beats or batches", names[name]));
+
+      stimulus = new();
+      for (int index = 0; index < beats; index++) begin
+        stimulus.beats.push_back(case_beats[index][259:0]);
+      end
+      first = model.finished.size();
+      pulse_reset(0.5, 4, stimulus);
+      wait_drained();
+      if (failed) begin
+        return;
+      end
+      expect_that(model.finished.size() - first == batches,
+                  $sformatf("case %s: %0d batches finished, the files hold %0d", names[name], model.finished.size() - first,
+                            batches));
+
+      row = 0;
+      for (int index = 0; index < batches; index++) begin
+        batch = model.finished[first + index];
+        if (batch.overflow != case_batches[index][31] || batch.survivors != int'(case_batches[index][12:0])) begin
+          fail($sformatf("case %s batch %0d: the bench's model gives overflow %0d and %0d survivors, the files %0d and %0d",
+                         names[name], index, batch.overflow, batch.survivors, case_batches[index][31],
+                         case_batches[index][12:0]));
+          return;
+        end
+        foreach (batch.flat[place]) begin
+          if (batch.flat[place] !== case_rows[row]) begin
+            fail($sformatf("case %s batch %0d survivor %0d: the bench's model gives %h, the files %h", names[name], index,
+                           place, batch.flat[place], case_rows[row]));
+            return;
+          end
+          row++;
+        end
+      end
+      $display("case %s: %0d beats, %0d batches, %0d survivors agree with the files", names[name], beats, batches, row);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    rst_n = 1'b1;
+    ingest_tvalid = 1'b0;
+    ingest_tuser = 1'b0;
+    ingest_tlast = 1'b0;
+    ingest_tkeep = 2'b00;
+    ingest_tdata = '0;
+    result_tready = 1'b0;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    void'($urandom(seed));
+    model = new();
+    check_hash();
+
+    // rst_n falls after time zero so that the asynchronous reset sees an edge.
+    #0.1;
+    rst_n = 1'b0;
+    running = 1;
+    repeat (8) begin
+      @(posedge clk);
+    end
+    #(period / 4);
+    rst_n = 1'b1;
+    drive();
+
+    case (test)
+      "workload": test_workload();
+      "ready_random": test_ready_random();
+      "reset": test_reset();
+      "batches": test_batches();
+      "overflow": test_overflow();
+      "limits": test_limits();
+      "one_run": test_one_run();
+      "all_survive": test_all_survive();
+      "groups32": test_groups32();
+      "cases": test_cases();
+      "seeds": test_seeds();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    repeat (20) begin
+      @(posedge clk);
+    end
+    if (!failed && (pending_work() || model.waiting.size() != 0)) begin
+      fail("the run ended with beats or batches outstanding");
+    end
+    if (!failed) begin
+      $display("%0d batches checked", model.finished.size());
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // The check value of CRC-32C over the nine digits 1 to 9 proves the hash before any run relies on it.
+  function automatic void check_hash();
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int digit = 1; digit <= 9; digit++) begin
+      crc = crc32c_byte(crc, 8'h30 + 8'(digit));
+    end
+    expect_that(~crc == 32'hE306_9283, $sformatf("CRC-32C check value %h", ~crc));
+  endfunction
+
+endmodule
