@@ -128,7 +128,7 @@ module tnm_ingest (
   // SKID QUEUE
   entry_t [DEPTH-1:0] entries;
   logic [1:0]         write_pointer;
-  logic [1:0]         read_pointer;
+  logic [DEPTH-1:0]   read_select;      // one-hot, beside the head mux
   logic [2:0]         count;
   logic [2:0]         count_next;
   logic               push;
@@ -161,7 +161,7 @@ module tnm_ingest (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      read_select <= 4'b0001;
       count <= 3'd0;
       beat_valid <= 1'b0;
     end else begin
@@ -169,14 +169,22 @@ module tnm_ingest (
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count_next;
       beat_valid <= (count_next != 3'd0);
     end
   end
 
-  assign head = entries[read_pointer];
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_select[index]) begin
+        head = head | entries[index];
+      end
+    end
+  end
+
   assign beat_rows = head.rows;
   assign beat_keep = head.keep;
   assign beat_last = head.last;

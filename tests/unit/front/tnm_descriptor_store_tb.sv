@@ -198,6 +198,10 @@ module tnm_descriptor_store_tb;
     repeat (4) @(posedge clk);
     @(negedge clk);
     reset_n = 1'b1;
+    #1;
+    if ($isunknown({request_grant, response_valid})) begin
+      fail("control output unknown after reset");
+    end
 
     // Fill every address
     write_percent = 100;

@@ -476,6 +476,11 @@ module tnm_front_tb;
     rst_n = 1'b0;
     repeat (6) @(posedge clk);
     #(PERIOD / 4) rst_n = 1'b1;
+    @(posedge reset_n);
+    #1;
+    if ($isunknown({ingest_tready, beat_valid, beat_ready, out_valid})) begin
+      fail("control output unknown after reset");
+    end
 
     // Reference CRC against the published CRC-32C check values
     chain_seed = 32'hFFFF_FFFF;

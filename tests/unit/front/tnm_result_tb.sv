@@ -400,6 +400,12 @@ module tnm_result_tb;
     rst_n = 1'b0;
     repeat (5) @(posedge clk);
     #(PERIOD / 4) rst_n = 1'b1;
+    @(posedge reset_n);
+    #1;
+    if ($isunknown({row_ready, last_sent, result_tvalid, result_tkeep, result_tlast, result_tuser,
+                    engine_start, merging, merge_done, merge_n, merge_overflow})) begin
+      fail("control output unknown after reset");
+    end
     repeat (4) @(posedge clk);
 
     // Rate with every engine streaming and the receiver always ready
