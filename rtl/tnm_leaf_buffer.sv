@@ -70,7 +70,9 @@ module tnm_leaf_buffer #(
     logic             slot_clk;
     logic [WIDTH-1:0] row;
 
-    assign slot_load = queue_push && (queue_write_pointer == 2'(slot));
+    // The free slot takes every arriving row, also one that goes on to the head, so that its gate
+    // does not wait for the tree's pop. Only queue_push moves the pointer.
+    assign slot_load = write && (queue_write_pointer == 2'(slot));
 
     tnm_clock_gate u_gate (
       .clk         (clk),
@@ -88,7 +90,16 @@ module tnm_leaf_buffer #(
 
   // HEAD
   // The head row has a register of its own, so the tree compares it without a read mux.
-  logic head_clk;
+  logic [WIDTH-1:0] queue_head;
+  logic             head_clk;
+
+  always_comb begin
+    case (queue_read_pointer)
+      2'd0:    queue_head = slot_row[0];
+      2'd1:    queue_head = slot_row[1];
+      default: queue_head = slot_row[2];
+    endcase
+  end
 
   tnm_clock_gate u_head_gate (
     .clk         (clk),
@@ -98,7 +109,7 @@ module tnm_leaf_buffer #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_row <= queue_filled ? slot_row[queue_read_pointer] : write_row;
+    head_row <= queue_filled ? queue_head : write_row;
   end
 
   // CHECKS
