@@ -128,7 +128,7 @@ module tnm_ingest (
   // SKID QUEUE
   entry_t [DEPTH-1:0] entries;
   logic [1:0]         write_pointer;
-  logic [DEPTH-1:0]   read_select;      // one-hot, beside the head mux
+  logic [DEPTH-1:0]   read_select;      // one-hot head select
   logic [2:0]         count;
   logic [2:0]         count_next;
   logic               push;
@@ -204,6 +204,8 @@ module tnm_ingest (
   assign closing = accept & ingest_tuser & open_after;
   assign hold_next = closing | (hold & !merge_done);
 
+  // The ready register resets high so that a beat can be taken in the first cycle after reset.
+  // The AND with reset_n keeps the port shut until then.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hold <= 1'b0;

@@ -64,6 +64,8 @@ module tnm_partitioner (
   localparam logic [31:0][31:0] CRC_ROWS = crc32c_rows();
 
   // HANDSHAKE
+  // A second entry catches the beat that arrives while the output stalls, so in_ready can come
+  // from a register and still pass a beat every cycle.
   logic main_valid;
   logic skid_valid;
   logic in_fire;
