@@ -479,6 +479,27 @@ module tb_merge_engine;
     clear_batch();
   endtask
 
+  // Reset in mid-merge drops the batch, the next one must come out whole.
+  task automatic run_reset_midway(int cycles);
+    load_banks();
+    @(negedge clk);
+    n = 7'd3;
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    repeat (cycles) @(negedge clk);
+    reset_n = 1'b0;
+    repeat (4) @(negedge clk);
+    reset_n = 1'b1;
+    @(negedge clk);
+    if (!done || row_valid || request_valid || read_valid != '0) begin
+      $display("MISS reset_midway: engine not idle after reset");
+      errors++;
+    end
+    $display("BATCH reset_midway reset after %0d cycles", cycles);
+    clear_batch();
+  endtask
+
   // CASES
   initial begin
     errors = 0;
@@ -544,6 +565,15 @@ module tb_merge_engine;
     run_batch("n64", 64, 0);
 
     run_batch("empty", 7, 0);
+
+    for (int partition = 0; partition < COUNT; partition++) begin
+      fill_random(partition, 16, 4, 8);
+    end
+    run_reset_midway(300);
+    for (int partition = 0; partition < COUNT; partition++) begin
+      fill_random(partition, 16, 4, 8);
+    end
+    run_batch("after_reset", 3, 0);
 
     // random stalls on both sides
     ready_percent = 40;
