@@ -53,7 +53,7 @@ module tnm_admission (
   assign accept1 = valid1 && ((valid0 && same_partition) ? (accept0 && below_last[partition0]) : takes_row[partition1]);
   assign dropped = (valid0 && !accept0) || (valid1 && !accept1);
   assign address0 = rows_q[partition0][7:0];
-  assign address1 = (valid0 && same_partition) ? rows_q[partition0][7:0] + 8'd1 : rows_q[partition1][7:0];
+  assign address1 = rows_q[partition1][7:0];
 
   // UPDATE
   // A row dropped as the 257th leaves the run state alone, so only an accepted row opens a run.

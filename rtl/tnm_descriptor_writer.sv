@@ -78,6 +78,6 @@ module tnm_descriptor_writer (
   end
 
   // A capture over a pending run that is not written this cycle would lose that run.
-  assert property (@(posedge clk) disable iff (!reset_n) (capture & pending_q & ~grant) == '0);
+  no_lost_descriptor: assert property (@(posedge clk) disable iff (!reset_n) (capture & pending_q & ~grant) == '0);
 
 endmodule

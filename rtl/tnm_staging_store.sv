@@ -162,28 +162,31 @@ module tnm_staging_store (
   end
 
   // LINKS
+  // The tail of the bank of each row is linked to that row's entry whether or not the row is pushed.
+  // A tail's link is only read after a later push, which writes it again, and a free entry's link is
+  // never read, so the write enables need not wait for the late push decision. A bank without rows has
+  // a stale tail that may name a live entry of another bank, so it is never linked.
   logic       same_bank;
   logic       link0;
-  logic       link1_tail;
-  logic       link1_row0;
+  logic       link1;
   logic [5:0] tail0;
   logic [5:0] tail1;
+  logic [5:0] tail0_target;
 
-  // A bank without rows has a stale tail that may name a live entry of another bank, so it is never linked.
-  assign same_bank = push0_valid && push1_valid && (push0_bank == push1_bank);
+  assign same_bank = (push0_bank == push1_bank);
   assign tail0 = tail_q[push0_bank];
   assign tail1 = tail_q[push1_bank];
-  assign link0 = push0_valid && !bank_empty_q[push0_bank];
-  assign link1_tail = push1_valid && !same_bank && !bank_empty_q[push1_bank];
-  assign link1_row0 = same_bank;
+  assign link0 = !bank_empty_q[push0_bank];
+  assign link1 = !bank_empty_q[push1_bank] && !same_bank;
+  assign tail0_target = (same_bank && !push0_valid) ? row1_entry : row0_entry;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (link0 && (tail0 == entry[5:0])) begin
-        entry_next[entry] <= row0_entry;
-      end else if (link1_tail && (tail1 == entry[5:0])) begin
+        entry_next[entry] <= tail0_target;
+      end else if (link1 && (tail1 == entry[5:0])) begin
         entry_next[entry] <= row1_entry;
-      end else if (link1_row0 && (row0_entry == entry[5:0])) begin
+      end else if (same_bank && (row0_entry == entry[5:0])) begin
         entry_next[entry] <= row1_entry;
       end
     end
@@ -372,5 +375,8 @@ module tnm_staging_store (
       second_before_q <= second_before_next;
     end
   end
+
+  push_into_full_half: assert property (@(posedge clk) disable iff (!reset_n)
+    !(push0_valid && (free_q[HALF-1:0] == '0)) && !(push1_valid && (free_q[ENTRIES-1:HALF] == '0)));
 
 endmodule

@@ -369,21 +369,21 @@ module tnm_write_scheduler (
   assign free_run0 = accept0 && bank_empty[in_partition0] && !pop_b_valid;
   assign free_run1 = accept1 && bank_empty[in_partition1] && !(accept0 && same_partition) && (heads_before1 < 2'd2);
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  row0_without_contention_on_port: assert property (@(posedge clk) disable iff (!reset_n)
     free_run0 |=>
       (write_a_valid && (write_a_bank == $past(in_partition0)) && (write_a_address == $past(address0))
         && (write_a_data == $past(in_rows[127:0])))
       || (write_b_valid && (write_b_bank == $past(in_partition0)) && (write_b_address == $past(address0))
         && (write_b_data == $past(in_rows[127:0]))));
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  row1_without_contention_on_port: assert property (@(posedge clk) disable iff (!reset_n)
     free_run1 |=>
       (write_a_valid && (write_a_bank == $past(in_partition1)) && (write_a_address == $past(address1))
         && (write_a_data == $past(in_rows[255:128])))
       || (write_b_valid && (write_b_bank == $past(in_partition1)) && (write_b_address == $past(address1))
         && (write_b_data == $past(in_rows[255:128]))));
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  ports_on_different_banks: assert property (@(posedge clk) disable iff (!reset_n)
     !(write_a_valid && write_b_valid && (write_a_bank == write_b_bank)));
 
 endmodule
