@@ -192,6 +192,10 @@ module tb_write_scheduler;
   logic [1:0]   closed_wanted;
 
   longint       accept_cycle [int unsigned];
+  int unsigned  waiting_reference [16][$];  // accepted rows not yet written, in admission order
+  longint       waiting_stamp [16][$];
+  longint       waiting_order [16][$];
+  longint       admission_order;
 
   function automatic void model_clear(input int n, input bit orphan);
     for (int partition = 0; partition < 16; partition++) begin
@@ -235,6 +239,10 @@ module tb_write_scheduler;
     expect_bank[partition][model_rows[partition]] = row;
     model_rows[partition]++;
     accept_cycle[row[31:0]] = cycle;
+    waiting_reference[partition].push_back(row[31:0]);
+    waiting_stamp[partition].push_back(cycle);
+    waiting_order[partition].push_back(admission_order);
+    admission_order++;
   endfunction
 
   function automatic void model_close();
@@ -382,8 +390,56 @@ module tb_write_scheduler;
     end
   endtask
 
+  // The ports must carry exactly the two oldest bank heads among the rows admitted up to the edge
+  // that loaded them.
+  task automatic check_schedule();
+    int          oldest;
+    int          second;
+    int unsigned wanted [$];
+    int unsigned seen [$];
+    oldest = -1;
+    second = -1;
+    for (int bank = 0; bank < 16; bank++) begin
+      if ((waiting_reference[bank].size() != 0) && (waiting_stamp[bank][0] < cycle)) begin
+        if ((oldest < 0) || (waiting_order[bank][0] < waiting_order[oldest][0])) begin
+          second = oldest;
+          oldest = bank;
+        end else if ((second < 0) || (waiting_order[bank][0] < waiting_order[second][0])) begin
+          second = bank;
+        end
+      end
+    end
+    if (oldest >= 0) begin
+      wanted.push_back(waiting_reference[oldest][0]);
+    end
+    if (second >= 0) begin
+      wanted.push_back(waiting_reference[second][0]);
+    end
+    if (write_a_valid) begin
+      seen.push_back(write_a_data[31:0]);
+    end
+    if (write_b_valid) begin
+      seen.push_back(write_b_data[31:0]);
+    end
+    if ((seen.size() != wanted.size())
+        || ((seen.size() >= 1) && (seen[0] != wanted[0]) && ((seen.size() == 1) || (seen[0] != wanted[1])))
+        || ((seen.size() == 2) && (seen[1] != wanted[0]) && (seen[1] != wanted[1]))) begin
+      fail($sformatf("ports carry %0d rows, not the %0d oldest bank heads", seen.size(), wanted.size()));
+    end
+    for (int bank = 0; bank < 16; bank++) begin
+      if ((waiting_reference[bank].size() != 0)
+          && ((write_a_valid && (write_a_data[31:0] == waiting_reference[bank][0]))
+              || (write_b_valid && (write_b_data[31:0] == waiting_reference[bank][0])))) begin
+        void'(waiting_reference[bank].pop_front());
+        void'(waiting_stamp[bank].pop_front());
+        void'(waiting_order[bank].pop_front());
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
     if (reset_n) begin
+      check_schedule();
       if (write_a_valid && write_b_valid && (write_a_bank == write_b_bank)) begin
         fail("both write ports on one bank");
       end
@@ -497,6 +553,30 @@ module tb_write_scheduler;
   end
 
   // SEQUENCING
+  // A reset drops the batch in flight, so the testbench forgets it too.
+  task automatic reset_inside();
+    reset_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    beats.delete();
+    accept_cycle.delete();
+    for (int bank = 0; bank < 16; bank++) begin
+      waiting_reference[bank].delete();
+      waiting_stamp[bank].delete();
+      waiting_order[bank].delete();
+      for (int address = 0; address < 256; address++) begin
+        bank_written[bank][address] = 1'b0;
+      end
+    end
+    for (int address = 0; address < 256; address++) begin
+      descriptor_written[address] = 1'b0;
+    end
+    model_open = 1'b0;
+    close_expected = 1'b0;
+    measuring = 1'b0;
+    reset_n <= 1'b1;
+    @(posedge clk);
+  endtask
+
   task automatic drain();
     int quiet;
     quiet = 0;
@@ -595,6 +675,7 @@ module tb_write_scheduler;
     cycle = 0;
     idle_percent = 0;
     next_reference = 1;
+    admission_order = 0;
     measuring = 1'b0;
     model_open = 1'b0;
     close_expected = 1'b0;
@@ -755,6 +836,18 @@ module tb_write_scheduler;
     push_config(1'b0, 1, 1'b0);
     drain();
 
+    // Reset while the store is full and descriptors are queued, then a clean batch.
+    $display("TEST reset inside a batch");
+    idle_percent = 0;
+    push_config(1'b1, 5, 1'b0);
+    push_random(900, 40, 16'h0001);
+    repeat (150) @(posedge clk);
+    reset_inside();
+    push_config(1'b1, 33, 1'b0);
+    push_random(300, 60, 16'hffff);
+    push_config(1'b0, 1, 1'b0, 0);
+    drain();
+
     $display("LATENCY rows by cycles from admission to write port: 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d 7+:%0d worst %0d",
              latency_count[1], latency_count[2], latency_count[3], latency_count[4], latency_count[5],
              latency_count[6], latency_count[7], latency_worst);
@@ -767,6 +860,14 @@ module tb_write_scheduler;
       $finish;
     end else begin
       $fatal(1, "FAIL write scheduler unit testbench: %0d errors", errors);
+    end
+  end
+
+  // CONTROL OUTPUTS KNOWN
+  always @(posedge clk) begin
+    if (reset_n && $isunknown({in_ready, write_a_valid, write_b_valid, descriptor_write_valid, run_count,
+                               batch_closed, batch_overflow, batch_n})) begin
+      fail("control output unknown");
     end
   end
 
