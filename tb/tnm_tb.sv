@@ -868,9 +868,16 @@ module tnm_tb;
     partition_edges(stimulus, 32'hDDDD_0E1D, 0, 15);
     stimulus.configure(2, 0, '0);
 
+    // A closing beat that finds no batch open changes nothing, so the orphan row before it still counts.
+    stimulus.stray(2'b01, 1'b0);
+    stimulus.configure(3, 0, 32'hEEEE_000E);
+    stimulus.configure(3, 1, 32'hFFFF_000F);
+    random_batch(stimulus, 30, 2, 4, 0);
+    stimulus.configure(3, 0, '0);
+
     send(stimulus);
     wait_drained();
-    for (int index = 0; index < 16; index++) begin
+    for (int index = 0; index < 17; index++) begin
       void'(finished_batch(index));
     end
     if (failed) begin
@@ -882,6 +889,7 @@ module tnm_tb;
     expect_that(!model.finished[7].overflow, "empty beats with no batch open are no orphans");
     expect_that(model.finished[8].overflow && model.finished[9].overflow, "orphan rows must set overflow");
     check_partition_edges(12, 0, 15);
+    expect_that(model.finished[16].overflow, "orphan rows before a closing beat with no batch open must still count");
   endtask
 
   // ONE RUN
