@@ -164,8 +164,9 @@ module tnm_staging_store (
   // LINKS
   // The tail of the bank of each row is linked to that row's entry whether or not the row is pushed.
   // A tail's link is only read after a later push, which writes it again, and a free entry's link is
-  // never read, so the write enables need not wait for the late push decision. A bank without rows has
-  // a stale tail that may name a live entry of another bank, so it is never linked.
+  // never read, so the write enables need not wait for the late push decision. Two entries must not be
+  // linked that way: a stale tail of a bank without rows, and the row 0 entry of a full lower half,
+  // since both may name a live entry.
   logic       same_bank;
   logic       link0;
   logic       link1;
@@ -186,7 +187,7 @@ module tnm_staging_store (
         entry_next[entry] <= tail0_target;
       end else if (link1 && (tail1 == entry[5:0])) begin
         entry_next[entry] <= row1_entry;
-      end else if (same_bank && (row0_entry == entry[5:0])) begin
+      end else if (same_bank && low_seen[HALF-1] && (row0_entry == entry[5:0])) begin
         entry_next[entry] <= row1_entry;
       end
     end
