@@ -818,6 +818,22 @@ module tb_write_scheduler;
     push_config(1'b1, 10, 1'b0, 0);
     drain();
 
+    // Short runs open runs in most partitions, so descriptors queue up behind each run end.
+    for (int run_rows = 16; run_rows <= 64; run_rows *= 4) begin
+      start_measure();
+      for (int run = 0; run < 16; run++) begin
+        partitions.delete();
+        for (int row = 0; row < run_rows; row++) begin
+          partitions.push_back($urandom_range(15));
+        end
+        push_rows(partitions, 1'b1);
+      end
+      drain();
+      report_measure($sformatf("runs_of_%0d_rows", run_rows));
+      push_config(1'b1, 10, 1'b0, 0);
+      drain();
+    end
+
     // Random batches with overflow, gaps and back-pressure.
     $display("TEST random stress");
     for (int batch = 0; batch < 12; batch++) begin
@@ -834,6 +850,17 @@ module tb_write_scheduler;
       end
     end
     push_config(1'b0, 1, 1'b0);
+    drain();
+
+    // One partition with half the beats carrying row 0 alone fills the lower half of the store first.
+    $display("TEST lower half of the store full");
+    idle_percent = 0;
+    push_config(1'b1, 4, 1'b0);
+    for (int beat = 0; beat < 160; beat++) begin
+      push_data(make_row($urandom()), make_row($urandom()), ($urandom_range(1) == 0) ? 2'b01 : 2'b11,
+                beat == 159, 8, 8);
+    end
+    push_config(1'b1, 4, 1'b0, 0);
     drain();
 
     // Reset while the store is full and descriptors are queued, then a clean batch.
