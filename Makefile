@@ -83,8 +83,12 @@ clean:
 		$(FLOW_WORK)/reports/asap7/tnm $(FLOW_WORK)/objects/asap7/tnm
 
 # PICTURE
+# Cells are drawn only at a fine resolution, so the picture is taken large and scaled down.
 LAYOUT_DEF ?= $(FLOW_RESULTS)/3_place.odb.def
+LAYOUT_FULL = $(FLOW_WORK)/pictures/layout_full.png
 
 picture:
+	mkdir -p $(dir $(LAYOUT_FULL))
 	QT_QPA_PLATFORM=offscreen PLATFORM_COPY=$(PLATFORM_COPY) LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) \
-	  LAYOUT_IMAGE=$(ROOT)/doc/layout.png openroad -exit -no_init flow/tnm/picture.tcl
+	  LAYOUT_IMAGE=$(LAYOUT_FULL) openroad -exit -no_init flow/tnm/picture.tcl
+	convert $(LAYOUT_FULL) -resize 900x -colors 64 doc/layout.png

@@ -293,29 +293,35 @@ def trace_chains(design):
             if inst == "PIN":
                 port_net[pin] = net
 
+    def next_flop(net):
+        """The flop whose SI this net reaches through buffers and inverters, and the nets on the way."""
+        frontier = [net]
+        seen = {net}
+        while frontier:
+            current = frontier.pop(0)
+            for inst, pin, master in loads.get(current, []):
+                if pin == "SI":
+                    return inst, seen
+            for inst, pin, master in loads.get(current, []):
+                if BUFFERS.match(master) and pin == "A" and drivers.get(inst) not in seen:
+                    seen.add(drivers[inst])
+                    frontier.append(drivers[inst])
+        return None, seen
+
     chains = []
     for chain in range(16):
         flops = []
         net = port_net.get(f"scan_in[{chain}]")
         end = port_net.get(f"scan_out[{chain}]")
-        seen = set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            step = None
-            for inst, pin, master in loads.get(net, []):
-                if pin == "SI":
-                    flops.append(inst)
-                    step = drivers.get(inst)
-                    break
-            if step is None:
-                for inst, pin, master in loads.get(net, []):
-                    if BUFFERS.match(master) and pin == "A" and net != end:
-                        step = drivers.get(inst)
-                        break
-            if step is None:
+        closed = False
+        while net is not None and len(flops) <= len(components):
+            flop, passed = next_flop(net)
+            if flop is None:
+                closed = end in passed
                 break
-            net = step
-        chains.append((flops, net == end and end is not None))
+            flops.append(flop)
+            net = drivers.get(flop)
+        chains.append((flops, closed))
     return chains
 
 

@@ -7,9 +7,9 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(LAYOUT_DEF)
 
-# Rails and lower layers hide the cells, so only the M6 and M7 straps are drawn.
+# The supply nets hide the cells, so only the straps of M7 stay in the picture.
 set options {}
-foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 V6} {
-  lappend options -display_option [list "Layers/$layer" false]
+foreach control {Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control false]
 }
-save_image -width 1400 {*}$options $::env(LAYOUT_IMAGE)
+save_image -resolution 0.12 {*}$options $::env(LAYOUT_IMAGE)

@@ -22,3 +22,4 @@ set m6_pitch 8.64                  ;# per net, 32 rows and 135 tracks
 set m6_pair_rows 15                ;# VDD sits 15 rows above VSS
 set feed_every 5                   ;# fed M7 straps of each net
 set feed_pitch_y 40.0
+
