@@ -373,10 +373,10 @@ module tnm_tb;
     return owner_of(partition) != owner_of((partition + 1) % PARTITIONS) || partition == PARTITIONS - 1;
   endfunction
 
-  // Exactly 256 rows in every partition, in groups of group_rows spread evenly over group_runs runs; group k of a
-  // partition starts in run k * group_runs (modulo run_count). With small_tail the last row of the highest group in each engine's last
-  // partition moves into a group of its own with a higher id, so that with any N the engine's last row out of its
-  // tree survives and shows at the port.
+  // Exactly 256 rows in every partition, in groups of group_rows spread evenly over group_runs runs. Group k of a
+  // partition starts in run k * group_runs, modulo run_count. With small_tail the last row of the highest group in
+  // each engine's last partition moves into a group of its own with a higher id. The engine's last row out of its
+  // tree then survives at any N and shows at the port.
   function automatic void balanced_batch(tnm_tb_stimulus stimulus, logic [31:0] seed, int group_rows, int group_runs,
                                          int run_count, bit small_tail);
     logic [71:0] entries[$];
