@@ -25,9 +25,9 @@ FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 .PHONY: platform floorplan place cts route gds clean check-floorplan picture
 
 # PLATFORM
-platform: $(PLATFORM_COPY)/config.mk
+platform: $(PLATFORM_COPY)/derived.txt
 
-$(PLATFORM_COPY)/config.mk: flow/platform/derive_stack.py
+$(PLATFORM_COPY)/derived.txt: flow/platform/derive_stack.py
 	$(PYTHON) flow/platform/derive_stack.py --out $(PLATFORM_COPY)
 
 # FLOW INPUTS

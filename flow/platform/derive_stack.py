@@ -94,6 +94,7 @@ def main():
         ("openRoad/make_tracks.tcl", derive_tracks),
         ("setRC.tcl", derive_rc),
     ]
+    summary = []
     for path, derive in edits:
         target = os.path.join(options.out, path)
         with open(target) as handle:
@@ -102,9 +103,14 @@ def main():
         with open(target, "w") as handle:
             handle.write(result)
         if isinstance(removed, list):
-            print(f"{path}: removed {', '.join(removed)}")
+            summary.append(f"{path}: removed {', '.join(removed)}")
         else:
-            print(f"{path}: removed {removed} lines")
+            summary.append(f"{path}: removed {removed} lines")
+
+    # The record doubles as the make target, since the copy keeps the kit's file times.
+    with open(os.path.join(options.out, "derived.txt"), "w") as handle:
+        handle.write("\n".join(summary) + "\n")
+    print("\n".join(summary))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,5 @@
+run,date,stage,engines,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,notes
+place-01,2026-12-22,place,2,115687,22107,-142.8,-12876,,,,trial netlist of the first RTL; stock resizing only; write broadcast and partitioner CRC fail
+place-02,2026-12-22,place,2,148900,24178,-349.5,,,,,inclusive regions for engine and store registers; far worse; dropped
+place-03,2026-12-22,place,2,116937,22172,16.7,0,,,,trial netlist; setup repair at placement after the stock resizing
+place-04,2026-12-22,place,2,117058,22175,17.7,0,,0,,first synthesis (104520 cells); floorplan checks pass; global route 21.6% of tracks
