@@ -26,7 +26,7 @@ module tnm_descriptor_writer (
       if (capture[partition]) begin
         length_q[partition] <= row_count[partition] - {1'b0, run_start[partition]};
         start_q[partition] <= run_start[partition];
-        run_q[partition] <= run_count[partition][3:0] - 4'd1;
+        run_q[partition] <= run_count[partition][3:0] - 4'd1;  // run 16 wraps to index 15
       end
     end
   end

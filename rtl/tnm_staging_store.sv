@@ -34,15 +34,6 @@ module tnm_staging_store (
     return result;
   endfunction
 
-  function automatic logic [HALF-1:0] prefix_half(input logic [HALF-1:0] bits);
-    logic [HALF-1:0] result;
-    result = bits;
-    for (int step = 1; step < HALF; step = step * 2) begin
-      result = result | (result << step);
-    end
-    return result;
-  endfunction
-
   function automatic logic [5:0] encode(input logic [ENTRIES-1:0] onehot);
     logic [5:0] index;
     index = '0;
@@ -107,16 +98,17 @@ module tnm_staging_store (
   // ALLOCATION
   // Row 0 of a beat is always held in the lower half and row 1 in the upper half, so that no entry
   // needs a choice of inputs. Each half gives its lowest free entry.
-  logic [HALF-1:0]    low_seen;
-  logic [HALF-1:0]    high_seen;
+  logic [ENTRIES-1:0] low_seen;
+  logic [ENTRIES-1:0] high_seen;
   logic [ENTRIES-1:0] alloc_onehot;
   logic [5:0]         row0_entry;
   logic [5:0]         row1_entry;
   logic [ENTRIES-1:0] write_row;
 
-  assign low_seen = prefix_half(free_q[HALF-1:0]);
-  assign high_seen = prefix_half(free_q[ENTRIES-1:HALF]);
-  assign alloc_onehot = {free_q[ENTRIES-1:HALF] & ~(high_seen << 1), free_q[HALF-1:0] & ~(low_seen << 1)};
+  assign low_seen = prefix_or({{HALF{1'b0}}, free_q[HALF-1:0]});
+  assign high_seen = prefix_or({{HALF{1'b0}}, free_q[ENTRIES-1:HALF]});
+  assign alloc_onehot = {free_q[ENTRIES-1:HALF] & ~{high_seen[HALF-2:0], 1'b0},
+                         free_q[HALF-1:0] & ~{low_seen[HALF-2:0], 1'b0}};
   assign row0_entry = encode({{HALF{1'b0}}, alloc_onehot[HALF-1:0]});
   assign row1_entry = encode({alloc_onehot[ENTRIES-1:HALF], {HALF{1'b0}}});
   assign write_row = alloc_onehot & {{HALF{push1_valid}}, {HALF{push0_valid}}};
@@ -287,8 +279,8 @@ module tnm_staging_store (
   end
 
   // ROOM
-  // The next beat may need one entry of each half. Entries freed this cycle count, others allocated
-  // this cycle do not.
+  // The next beat may need one entry of each half. A half keeps one if it has a spare entry beside the
+  // one it offers, if its offer is not taken, or if a pop frees one of its entries.
   logic low_spare;
   logic high_spare;
   logic low_freed;

@@ -105,8 +105,9 @@ module tnm_write_scheduler (
     endcase
   end
 
-  // A row that opens a run in a partition whose last descriptor is still queued would overwrite it, so
-  // admission holds while any such partition expects a new run. The next beat is not known in time.
+  // A row that opens a run in a partition whose last descriptor is still queued would overwrite it.
+  // The next beat is not known when in_ready is registered, so admission holds while any partition
+  // with a queued descriptor expects a new run.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q <= NO_BATCH;
