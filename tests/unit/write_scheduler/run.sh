@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds and runs the write scheduler testbench in Verilator. Arguments: build folder, seed.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/scheduler/verilator}
