@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 # The platform sets its own list with '=', so ours goes on the command line.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/tnm/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -49,7 +49,7 @@ floorplan: $(FLOW_INPUTS)
 
 place: $(FLOW_INPUTS)
 	$(FLOW) place
-	$(FLOW) 3_place.odb.def
+	$(FLOW) 2_floorplan.odb.def 3_place.odb.def
 
 cts: $(FLOW_INPUTS)
 	$(FLOW) cts

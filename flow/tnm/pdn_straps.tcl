@@ -25,101 +25,84 @@ proc off_grid { y origin step } {
 }
 
 # MACRO EXTENTS
-set bank_bottom $core_y1
-set keepouts {}
+set macros {}
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set y0 [expr {[$box yMin] / double($dbu)}]
-  if { [[$inst getMaster] getName] == $bank_master } {
-    set bank_bottom [expr {min($bank_bottom, $y0)}]
-  } else {
-    lappend keepouts [list [expr {[$box xMin] / double($dbu) - $macro_keepout}] [expr {$y0 - $macro_keepout}] \
-      [expr {[$box xMax] / double($dbu) + $macro_keepout}] [expr {[$box yMax] / double($dbu) + $macro_keepout}]]
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+      [expr {[[$inst getMaster] getName] == $bank_master}]]
   }
 }
 
-# ENGINE BAND STRAPS
-# Rails alternate VSS, VDD from the core bottom. A VSS strap sits on a VSS rail that lies on an M6
-# track, and its VDD partner 15 rows higher, 18 nm off its rail at most. A strap of 0.288 um then
-# clears the via stacks of the rails beside it by more than the wide-metal spacing.
+# STRAP POSITIONS
+# The M1-M7 via stacks pass M6, so a strap must clear the stacks of the other net. On the rows it
+# lies on a rail of its own net, 27 nm off at most, where a 0.288 um strap clears the stacks of the
+# rails beside it by the wide-metal spacing. Over an SRAM it lies within 120 nm of a supply bar of its
+# own net, which keeps it clear of the other net's bar stacks. A strap that misses the bars of the
+# descriptor SRAM stops short of it, and one that misses those of the banks is not drawn. VSS and VDD
+# alternate, each net at about the M6 pitch.
 set straps {}
-set band_top [expr {$bank_bottom - $macro_keepout - 0.5}]
-set first -1
-for {set row 8} {$row < 72} {incr row 2} {
-  if { [off_grid [expr {$core_y0 + $row * $row_height}] $m6_origin $m6_step] < 0.001 } {
-    set first $row
-    break
-  }
-}
-if { $first < 0 } {
-  utl::error FLW 20 "no VSS rail on an M6 track"
-}
-for {set row $first} {1} {incr row 32} {
-  set vss_y [expr {$core_y0 + $row * $row_height}]
-  set vdd_y [on_track [expr {$vss_y + $m6_pair_rows * $row_height}] $m6_origin $m6_step]
-  if { $vss_y + $half > $band_top } {
-    break
-  }
-  lappend straps VSS $vss_y
-  if { $vdd_y + $half <= $band_top } {
-    lappend straps VDD $vdd_y
-  }
-}
-set engine_straps [expr {[llength $straps] / 2}]
-
-# BANK ROW STRAPS
-# Over the banks a strap must lie on a supply bar of its own net, so that it clears the other net's
-# bar stacks, and in the channels on a rail of its own net. Tracks that meet both are taken.
-set bar_pitch 0.768
-set bank_y $bank_bottom
-for {set y [on_track [expr {$bank_bottom + 0.5}] $m6_origin $m6_step]} {$y + $half < $core_y1 - 0.5} {set y [expr {$y + $m6_step}]} {
-  set rail_row [expr {round(($y - $core_y0) / $row_height)}]
-  if { abs($core_y0 + $rail_row * $row_height - $y) > 0.01 } {
+set want VSS
+set last -1e9
+set gap [expr {$m6_pitch / 2.0 - 0.3}]
+for {set y [on_track [expr {$core_y0 + 1.0}] $m6_origin $m6_step]} {$y + $half < $core_y1 - 1.0} \
+    {set y [expr {$y + $m6_step}]} {
+  if { $y - $last < $gap } {
     continue
   }
-  set net [expr {$rail_row % 2 == 0 ? "VSS" : "VDD"}]
-  set bar_offset [expr {$net == "VSS" ? 0.048 : 0.432}]
-  if { [off_grid $y [expr {$bank_y + $bar_offset}] $bar_pitch] > 0.01 } {
+  set row [expr {round(($y - $core_y0) / $row_height)}]
+  if { abs($core_y0 + $row * $row_height - $y) > 0.027 || ($row % 2 == 0 ? "VSS" : "VDD") != $want } {
     continue
   }
-  lappend straps $net $y
-}
-set bank_straps [expr {[llength $straps] / 2 - $engine_straps}]
-
-# DRAW
-proc add_strap { block net layer x0 x1 y half dbu } {
-  set wire [lindex [$net getSWires] 0]
-  odb::dbSBox_create $wire $layer [expr {round($x0 * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
-}
-
-foreach {net_name y} $straps {
-  set net [$block findNet $net_name]
-  set pieces [list [list $core_x0 $core_x1]]
-  foreach keepout $keepouts {
-    lassign $keepout kx0 ky0 kx1 ky1
-    if { $y + $half < $ky0 || $y - $half > $ky1 } {
+  set bar_offset [expr {$want == "VSS" ? 0.048 : 0.432}]
+  set cuts {}
+  set misses_bank 0
+  foreach macro $macros {
+    lassign $macro x0 y0 x1 y1 bank
+    if { $y + $half < $y0 - $macro_keepout || $y - $half > $y1 + $macro_keepout } {
       continue
     }
-    set cut {}
+    if { $y < $y0 + 0.5 || $y > $y1 - 0.5 || [off_grid $y [expr {$y0 + $bar_offset}] 0.768] > 0.12 } {
+      set misses_bank [expr {$misses_bank || $bank}]
+      lappend cuts [list [expr {$x0 - $macro_keepout}] [expr {$x1 + $macro_keepout}]]
+    }
+  }
+  if { $misses_bank } {
+    continue
+  }
+  lappend straps $want $y $cuts
+  set last $y
+  set want [expr {$want == "VSS" ? "VDD" : "VSS"}]
+}
+
+# DRAW
+set pieces_drawn 0
+foreach {net_name y cuts} $straps {
+  set wire [lindex [[$block findNet $net_name] getSWires] 0]
+  set pieces [list [list $core_x0 $core_x1]]
+  foreach cut $cuts {
+    lassign $cut kx0 kx1
+    set kept {}
     foreach piece $pieces {
       lassign $piece px0 px1
-      if { $kx0 > $px0 } { lappend cut [list $px0 [expr {min($px1, $kx0)}]] }
-      if { $kx1 < $px1 } { lappend cut [list [expr {max($px0, $kx1)}] $px1] }
+      if { $kx0 > $px0 } { lappend kept [list $px0 [expr {min($px1, $kx0)}]] }
+      if { $kx1 < $px1 } { lappend kept [list [expr {max($px0, $kx1)}] $px1] }
     }
-    set pieces $cut
+    set pieces $kept
   }
   foreach piece $pieces {
-    add_strap $block $net $m6 {*}$piece $y $half $dbu
+    lassign $piece px0 px1
+    odb::dbSBox_create $wire $m6 [expr {round($px0 * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
+      [expr {round($px1 * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
+    incr pieces_drawn
   }
 }
-puts "M6 straps: $engine_straps in the engine band, $bank_straps over the bank row"
+puts "M6 straps: [expr {[llength $straps] / 3}] straps in $pieces_drawn pieces"
 
 # FEED POINTS
-# Every fifth M7 strap of each net is fed, every 40 um along it, standing for the chip above.
+# Every fifth M7 strap of each net is fed, every 40 um along it, standing for the chip above. The fed
+# straps are centred on the die.
 set feed_file [file join $::env(RESULTS_DIR) feed_points.toml]
 set stream [open $feed_file w]
 puts $stream "\[power\]"
@@ -135,7 +118,8 @@ foreach net_name {VDD VSS} {
   }
   set xs [lsort -integer -unique $xs]
   set points {}
-  for {set index 0} {$index < [llength $xs]} {incr index $feed_every} {
+  set first_fed [expr {(([llength $xs] - 1) % $feed_every) / 2}]
+  for {set index $first_fed} {$index < [llength $xs]} {incr index $feed_every} {
     set x [expr {[lindex $xs $index] / double($dbu)}]
     for {set y [expr {$core_y0 + $feed_pitch_y / 2.0}]} {$y < $core_y1} {set y [expr {$y + $feed_pitch_y}]} {
       lappend points [format {["M7", %.3f, %.3f]} $x $y]

@@ -1,6 +1,8 @@
 # SCAN CHAINS
 # Flops are dealt into 16 columns of equal count by x. Each chain climbs the west half of its column
-# and comes back down the east half, so both ends lie near the pins on the south edge.
+# and comes back down the east half, so both ends lie near the pins on the south edge. Within a column
+# the flops behind one clock gate stay together, because a hop between branches of the tree needs
+# hold buffers in shift and a hop inside one branch does not.
 set block [ord::get_db_block]
 set chains 16
 
@@ -8,7 +10,7 @@ set flops {}
 foreach inst [$block getInsts] {
   if { [string match "SDFH*" [[$inst getMaster] getName]] } {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set flops [lsort -integer -index 1 $flops]
@@ -28,6 +30,26 @@ proc serpentine { column } {
     }
   }
   return [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]]
+}
+
+# Groups take their place on the path from their middle flop, and keep the path order inside.
+proc by_clock_group { column } {
+  set path [serpentine $column]
+  set position 0
+  set groups {}
+  foreach flop $path {
+    dict lappend groups [lindex $flop 3] [list $position $flop]
+    incr position
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    lappend keyed [list [lindex $members [expr {[llength $members] / 2}] 0] [lmap member $members { lindex $member 1 }]]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[lindex $group 1]
+  }
+  return $ordered
 }
 
 # STITCH
@@ -72,7 +94,7 @@ set start 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set size [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
-  set column [serpentine [lrange $flops $start [expr {$start + $size - 1}]]]
+  set column [by_clock_group [lrange $flops $start [expr {$start + $size - 1}]]]
   incr start $size
   lappend lengths $size
 

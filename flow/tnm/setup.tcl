@@ -18,8 +18,7 @@ set m7_width 0.544
 set m7_pitch 8.0                   ;# per net, 125 tracks
 set m7_pair_tracks 62              ;# VSS sits 62 tracks east of VDD
 set m6_width 0.288
-set m6_pitch 8.64                  ;# per net, 32 rows and 135 tracks
-set m6_pair_rows 15                ;# VDD sits 15 rows above VSS
+set m6_pitch 4.32                  ;# per net, about 16 rows
 set feed_every 5                   ;# fed M7 straps of each net
 set feed_pitch_y 40.0
 
