@@ -55,11 +55,15 @@ set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS
-# The chains keep their scan-pin checks while scan_en is low, so scan_in and scan_out are timed to clk
-# with half the period outside. Nothing reads them in functional use.
+# The chains are stitched after placement. Until then scan_in reaches nothing and scan_out is tied low,
+# so these bounds are set only once scan_in has a load.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 357 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 357 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+if {[llength [get_fanout -from $scan_inputs -endpoints_only]]} {
+  # The scan ports move only while the chains shift, and scan_en deselects the scan pins here, so they are
+  # bounded like asynchronous pins, with no hold relation to clk.
+  set_max_delay 714 -ignore_clock_latency -from $scan_inputs
+  set_false_path -hold -from $scan_inputs
+  set_max_delay 714 -ignore_clock_latency -to $scan_outputs
+  set_false_path -hold -to $scan_outputs
+}

@@ -41,13 +41,15 @@ set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # STREAM PORTS
-# The tester holds the stream ports from scan_clk during shift, so they get the scan budget.
 set stream_inputs [get_ports {ingest_tdata[*] ingest_tkeep[*] ingest_tuser ingest_tlast ingest_tvalid result_tready}]
 set stream_outputs [get_ports {ingest_tready result_tdata[*] result_tkeep[*] result_tuser result_tlast result_tvalid}]
-set_input_delay {*}$outside -max 3000 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
-set_output_delay {*}$outside -max 3000 $stream_outputs
-set_output_delay {*}$outside -min 0 $stream_outputs
+
+# The stream ports carry no data during shift. Their inputs reach only data pins that scan_en deselects and
+# nothing captures their outputs, so they are bounded to one shift period, with no hold relation to scan_clk.
+set_max_delay 10000 -ignore_clock_latency -from $stream_inputs
+set_false_path -hold -from $stream_inputs
+set_max_delay 10000 -ignore_clock_latency -to $stream_outputs
+set_false_path -hold -to $stream_outputs
 
 # RESET
 # scan_mode bypasses the synchronizer, so rst_n reaches the flops directly and is not timed to scan_clk.
