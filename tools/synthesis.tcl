@@ -60,11 +60,15 @@ read_sdc -read_dir /opt/signoff constraints/tnm_func.sdc
 
 # Instantiated clock gates, the clock mux and the reset synchronizer stay as written, also where a
 # stub RTL holds a gate's enable constant.
-set_dont_touch [get_cells {*.u_gate}]
+set_dont_touch [get_cells {*.u_gate} -filter {is_hierarchical == false}]
 set_dont_touch [get_cells {u_clock_mux.*}]
 set_dont_touch [get_cells {u_reset_sync.*}]
 
 # SYNTHESIS
+# Port budgets count from the mean clock arrival at the registers, so the depth of the clock tree
+# cancels at the ports as it does between registers; the default estimate adds it to every port path.
+# A further 5% late derate leaves margin for what placement and the clock tree lose.
+set_layout_estimate -figures {latency 0 derate 0.05}
 synthesize -stages $out/stages
 
 # NETLIST AND REPORTS
@@ -77,6 +81,15 @@ report_checks -path_count 200 > $out/tnm.timing.txt
 report_checks -path_count 200 -format end >> $out/tnm.timing.txt
 report_estimate -path_count 4 > $out/tnm.estimate.txt
 report_check_types > $out/tnm.electrical.txt
+
+# Worst paths into each unit: flop data pins, clock-gate enables and SRAM inputs.
+set units {u_ingest u_partitioner u_write_scheduler g_bank* u_descriptor_store g_engine* u_result u_batch_control}
+file delete $out/tnm.units.txt
+foreach unit $units {
+  set ends [get_pins -quiet [list $unit.*/D $unit.*/ENA $unit.*/*_in*]]
+  if {![llength $ends]} continue
+  report_checks -to $ends -path_count 3 >> $out/tnm.units.txt
+}
 
 # EQUIVALENCE
 # The job runs in the real synthesis folder, with every input one folder below it.

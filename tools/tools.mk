@@ -1,11 +1,15 @@
+# An include must not take over the default goal of the Makefile that reads it.
+TOOLS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
 # TOOLS
+export FLOW_HOME ?= /opt/orfs/flow
 GATESYN ?= gatesyn
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
 # SYNTHESIS
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(abspath build/synth)
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := tools/synthesis.tcl tools/eqcheck/tnm.yaml constraints/tnm_func.sdc design.json $(SYNTH_SOURCES)
 
@@ -37,3 +41,5 @@ equivalence: $(SYNTH_DIR)/tnm.v $(EQUIVALENCE_NETLIST)
 	cp $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/equivalence/tnm.v
 	cd $(realpath $(SYNTH_DIR)) && $(EQCHECK) --config equivalence/tnm.yaml > equivalence/eqcheck.txt 2>&1; \
 	  status=$$?; tail -3 equivalence/eqcheck.txt; exit $$status
+
+.DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
