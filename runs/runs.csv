@@ -3,3 +3,7 @@ place-01,2026-12-22,place,2,115687,22107,-142.8,-12876,,,,trial netlist of the f
 place-02,2026-12-22,place,2,148900,24178,-349.5,,,,,inclusive regions for engine and store registers; far worse; dropped
 place-03,2026-12-22,place,2,116937,22172,16.7,0,,,,trial netlist; setup repair at placement after the stock resizing
 place-04,2026-12-22,place,2,117058,22175,17.7,0,,0,,first synthesis (104520 cells); floorplan checks pass; global route 21.6% of tracks
+synth-01,2026-12-22,synth,2,4749,770,521,0,,,,stub units; mostly the 17 macros and the bank registers
+synth-02,2026-12-22,synth,2,104520,18323,14,0,,,,every unit landed; SLVT 10.0%; slack by the synthesis estimate; raw -232 ps before fan-out buffers
+synth-03,2026-12-22,synth,3,144858,26368,9,0,,,,package copy; SLVT 8.8%; over the 110000 cells that sign-off takes
+synth-04,2026-12-22,synth,4,184906,34217,9,0,,,,package copy; SLVT 8.5%; over the 110000 cells that sign-off takes
