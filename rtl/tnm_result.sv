@@ -255,6 +255,15 @@ module tnm_result
   end
 
   assign result_tvalid = out_valid & reset_n;
-  assign last_sent = result_tvalid & result_tlast & result_tready;
+
+  // LAST BEAT TAKEN
+  // Registered here, so result_tready reaches no state outside the output stage.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_sent <= 1'b0;
+    end else begin
+      last_sent <= out_valid & result_tlast & result_tready;
+    end
+  end
 
 endmodule

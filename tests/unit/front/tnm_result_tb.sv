@@ -266,14 +266,14 @@ module tnm_result_tb;
         end
         start_checked = 1'b1;
       end
-      if (merging !== (batch_active && start_checked && cycle > start_cycle && last_cycle < 0)) begin
+      if (merging !== (batch_active && start_checked && cycle > start_cycle && (last_cycle < 0 || cycle <= last_cycle + 1))) begin
         fail($sformatf("merging %b out of sequence", merging));
       end
-      if (merge_done !== (last_cycle >= 0 && cycle == last_cycle + 1)) begin
-        fail("merge_done not exactly one cycle after the last beat");
+      if (merge_done !== (last_cycle >= 0 && cycle == last_cycle + 2)) begin
+        fail("merge_done not exactly two cycles after the last beat");
       end
-      if (last_sent !== (handshake && result_tlast)) begin
-        fail("last_sent does not mark the accepted last beat");
+      if (last_sent !== (last_cycle >= 0 && cycle == last_cycle + 1)) begin
+        fail("last_sent does not mark the cycle after the accepted last beat");
       end
 
       // beats
