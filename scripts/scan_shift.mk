@@ -1,0 +1,27 @@
+SCAN_SHIFT_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+PYTHON ?= python3
+
+# SCAN SHIFT SIMULATION
+# DEF is any placed or routed layout of the flow, such as 5_route.odb.def or 6_final.def.
+DEF ?= $(FLOW_RESULTS)/3_place.odb.def
+SCAN_SHIFT_DIR ?= build/scan
+SCAN_SHIFT_SEED ?= 1
+
+.PHONY: scan-shift scan-shift-break
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --def $(DEF) --work $(SCAN_SHIFT_DIR) --seed $(SCAN_SHIFT_SEED)
+
+# The check must also fail on copies of the netlist with two chains crossed and with one scan enable tied low.
+# Only the trace sees the first and only the simulation sees the second.
+scan-shift-break:
+	mkdir -p $(SCAN_SHIFT_DIR)
+	for damage in crossed enable; do \
+	  if $(PYTHON) scripts/scan_shift.py --def $(DEF) --work $(SCAN_SHIFT_DIR) --break $$damage \
+	      > $(SCAN_SHIFT_DIR)/break_$$damage.txt; then \
+	    echo "scan shift passed a netlist with damage $$damage"; exit 1; \
+	  else grep FAIL $(SCAN_SHIFT_DIR)/break_$$damage.txt; fi; \
+	done
+
+.DEFAULT_GOAL := $(SCAN_SHIFT_DEFAULT_GOAL)
