@@ -59,8 +59,12 @@ route: $(FLOW_INPUTS)
 	$(FLOW) route
 	$(FLOW) 5_route.odb.def
 
+# Sign-off reads the final layout under fixed names.
 gds: $(FLOW_INPUTS)
 	$(FLOW) finish
+	mkdir -p $(FLOW_WORK)/final
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final/tnm.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final/tnm.gds
 
 # CHECKS
 CHECK_DEF ?= $(FLOW_RESULTS)/3_place.odb.def

@@ -7,3 +7,7 @@ synth-01,2026-12-22,synth,2,4749,770,521,0,,,,stub units; mostly the 17 macros a
 synth-02,2026-12-22,synth,2,104520,18323,14,0,,,,every unit landed; SLVT 10.0%; slack by the synthesis estimate; raw -232 ps before fan-out buffers
 synth-03,2026-12-22,synth,3,144858,26368,9,0,,,,package copy; SLVT 8.8%; over the 110000 cells that sign-off takes
 synth-04,2026-12-22,synth,4,184906,34217,9,0,,,,package copy; SLVT 8.5%; over the 110000 cells that sign-off takes
+cts-01,2026-12-22,cts,2,,,-21.8,-40.9,10.0,,,stock tree; SRAM clock pins on leaf nets; 24166 hold buffers; result_tready to the output clock gate fails
+cts-02,2026-12-22,cts,2,,,11.4,0,10.0,,,chains by clock gate; clock gates copied and sized; 12471 hold buffers
+cts-03,2026-12-22,cts,2,128684,24024,1.7,0,10.0,,,SRAM clock buffers from early tree nets; 6940 hold buffers; placement parasitics and clock wires as M5
+route-01,2026-12-22,route,2,132444,24341,7.1,0,3.1,0,0,global route 25.5% of tracks without overflow; detailed route 0 violations; extracted at both corners

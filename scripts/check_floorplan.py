@@ -83,7 +83,9 @@ def read_def(path):
     for statement in statements(section(text, "NETS")):
         name = unescape(statement.split()[1])
         nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])]
-        wiring[name] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
+        wiring[name] = {layer for layer, x1, y1, x2, y2 in re.findall(
+            r"(?:ROUTED|NEW) (M\d+) (?:\d+ )?(?:\+ \S+ )*\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (-?\d+|\*) (-?\d+|\*)",
+            statement) if (x2, y2) != ("*", "*") and (x2, y2) != (x1, y1)}
     design["nets"] = nets
     design["wiring"] = wiring
     return design
