@@ -4,6 +4,7 @@ import argparse
 import glob
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -22,7 +23,7 @@ SUFFIX = "_ASAP7_75t_"
 THRESHOLDS = ("R", "L", "SL")
 KIT_FILES = ("AO", "OA", "INVBUF", "SIMPLE")
 PHYSICAL = ("TAPCELL*", "FILLER*", "DECAP*")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+BUFFER = re.compile(r"^(BUF|HB)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
@@ -30,14 +31,15 @@ ASYNCHRONOUS = re.compile(r"^DFFASR")
 CONSTANT = re.compile(r"^\d*'[bh][01xz]+$")
 
 # Behavioural models of the kit's sequential cells. The kit's own models take their clock and data from
-# wires that only the specify block drives, and the simulator ignores specify blocks.
+# wires that only the specify block drives, and a two-state build ignores specify blocks. As in the kit,
+# SETN wins when both asynchronous inputs are low.
 SEQUENTIAL = {
     "SDFH": ("output reg QN, input D, SE, SI, CLK", "always @(posedge CLK) QN <= !(SE ? SI : D);"),
     "SDFL": ("output reg QN, input D, SE, SI, CLK", "always @(negedge CLK) QN <= !(SE ? SI : D);"),
     "DFFASRHQN": ("output reg QN, input D, RESETN, SETN, CLK",
                   "always @(posedge CLK or negedge RESETN or negedge SETN)\n"
-                  "    if (!RESETN) QN <= 1'b1;\n"
-                  "    else if (!SETN) QN <= 1'b0;\n"
+                  "    if (!SETN) QN <= 1'b0;\n"
+                  "    else if (!RESETN) QN <= 1'b1;\n"
                   "    else QN <= !D;"),
     "DFFHQN": ("output reg QN, input D, CLK", "always @(posedge CLK) QN <= !D;"),
     "DFFLQN": ("output reg QN, input D, CLK", "always @(negedge CLK) QN <= !D;"),
@@ -139,7 +141,6 @@ class Netlist:
         self.spans = {}
         self.drivers = {}
         self.loads = {}
-        self.inputs = set()
         for match in re.finditer(r"[^;]+;", self.text):
             statement = match.group(0).strip()
             declaration = re.match(r"^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;$", statement)
@@ -148,7 +149,6 @@ class Netlist:
                 bits = [name] if high is None else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
                 if kind == "input":
                     for bit in bits:
-                        self.inputs.add(bit)
                         self.drivers[bit] = ("port", bit, None)
                 continue
             assignment = re.match(r"^assign\s+(\S+)\s*=\s*(\S+)\s*;$", statement)
@@ -178,9 +178,12 @@ class Chain:
     def __init__(self, index):
         self.index = index
         self.flops = []
+        self.buffers = 0
+        self.inverters = 0
         self.inverted = False
         self.start = None
         self.problem = None
+        self.synchronizer = None
 
     @property
     def traced(self):
@@ -197,10 +200,9 @@ class Chain:
 # Walk back from scan_out through buffers, inverters and scan flops (SI to QN) to an input port.
 def trace(netlist, index):
     chain = Chain(index)
-    inversions = 0
     seen = set()
     net = f"scan_out[{index}]"
-    while True:
+    for _ in range(len(netlist.masters) + 2):
         if CONSTANT.match(net):
             chain.problem = f"tied to {net}"
             break
@@ -216,8 +218,11 @@ def trace(netlist, index):
             net = name
             continue
         master = base_name(netlist.masters[name])
-        if PASS_THROUGH.match(master):
-            inversions += 1 if INVERTING.match(master) else 0
+        if INVERTING.match(master):
+            chain.inverters += 1
+            net = netlist.pins[name].get("A", "")
+        elif BUFFER.match(master):
+            chain.buffers += 1
             net = netlist.pins[name].get("A", "")
         elif SCAN_FLOP.match(master):
             if name in seen:
@@ -225,10 +230,11 @@ def trace(netlist, index):
                 break
             seen.add(name)
             chain.flops.append(name)
-            inversions += 1
             net = netlist.pins[name].get("SI", "")
         elif ASYNCHRONOUS.match(master):
-            chain.problem = f"reaches synchronizer stage {name}"
+            place = "inside the chain" if chain.flops else "at its end"
+            chain.problem = f"synchronizer stage {name} {place}"
+            chain.synchronizer = name
             break
         else:
             chain.problem = f"driven by {netlist.masters[name]} {name}"
@@ -236,8 +242,11 @@ def trace(netlist, index):
         if not net:
             chain.problem = f"open input on {name}"
             break
+    else:
+        chain.problem = "no end found"
     chain.flops.reverse()
-    chain.inverted = inversions % 2 == 1
+    # Every scan flop drives the chain from QN, so each one inverts as an inverter does.
+    chain.inverted = (len(chain.flops) + chain.inverters) % 2 == 1
     return chain
 
 
@@ -261,14 +270,13 @@ def check_membership(netlist, chains):
         problems.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     if len(synchronizer) != 2:
         problems.append(f"{len(synchronizer)} synchronizer stages found, 2 expected")
-    chained = [name for name in synchronizer if name in members]
-    last = [chain.index for chain in chains if chain.flops and chain.flops[-1] in synchronizer]
-    ending = [chain.index for chain in chains if chain.problem and "synchronizer" in chain.problem]
-    if chained or last or ending:
-        problems.append("a synchronizer stage is in a chain")
-    print(f"synchronizer: {', '.join(synchronizer) or 'none'}; "
-          f"{'in a chain' if chained or ending else 'in no chain'}; "
-          f"{'a chain ends on one' if last or ending else 'no chain ends on one'}")
+    chained = [chain.index for chain in chains if chain.synchronizer]
+    ending = [chain.index for chain in chains if chain.synchronizer and not chain.flops]
+    if chained:
+        problems.append(f"a synchronizer stage in chains {', '.join(map(str, chained))}")
+    print(f"synchronizer: {', '.join(synchronizer) or 'none'}, "
+          f"{'in chains ' + ', '.join(map(str, chained)) if chained else 'in no chain'}, "
+          f"{'ends chains ' + ', '.join(map(str, ending)) if ending else 'no chain ends on a stage'}")
     return problems
 
 
@@ -304,6 +312,8 @@ def break_netlist(netlist, chains, kind, folder):
         start, end = netlist.spans[name]
         return re.search(rf"\.{pin}\(([^()]*)\)", netlist.text[start:end])[1]
 
+    if not all(chain.traced for chain in chains):
+        raise Failure("the netlist to break must trace cleanly first")
     if kind == "crossed":
         first, second = chains[3], chains[4]
         upper = first.flops[len(first.flops) // 2]
@@ -383,42 +393,73 @@ def write_models(masters, folder):
 
 # BUILD AND RUN
 
-def build(sources, folder, jobs):
-    command = ["verilator", "--binary", "--timing", "-j", str(jobs),
-               "--top-module", "tnm_scan_shift_tb", "--timescale", "1ns/1ps",
-               "--x-initial", "unique", "--x-assign", "unique",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTITOP",
-               "--MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
-               "-Mdir", os.path.join(folder, "obj"), "-o", "tnm_scan_shift_tb"] + sources
-    log = os.path.join(folder, "verilator.log")
-    binary = os.path.join(folder, "obj", "tnm_scan_shift_tb")
-    if os.path.exists(binary):
-        os.remove(binary)
-    if run(command, log) != 0 or not os.path.exists(binary):
-        raise Failure(f"the simulator build failed:\n{tail(log)}")
-    return binary
+class Bench:
+    def __init__(self, sources, folder, jobs, simulator):
+        self.folder = folder
+        file_list = os.path.join(folder, "files.f")
+        with open(file_list, "w") as output:
+            output.write("\n".join(sources) + "\n")
+        top = ["--top", "tnm_scan_shift_tb", "--timescale", "1ns/1ps"]
+        if simulator:
+            self.command = shlex.split(simulator) + ["-f", file_list] + top
+            self.random_start = []
+            return
+
+        # Registers start from random values, so a chain that was not flushed shows up as wrong bits.
+        command = ["verilator", "--binary", "--timing", "-j", str(jobs), *top,
+                   "--x-initial", "unique", "--x-assign", "unique",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTITOP",
+                   "--MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
+                   "-Mdir", os.path.join(folder, "obj"), "-o", "tnm_scan_shift_tb", "-f", file_list]
+        log = os.path.join(folder, "build.log")
+        binary = os.path.join(folder, "obj", "tnm_scan_shift_tb")
+        if os.path.exists(binary):
+            os.remove(binary)
+        if run(command, log) != 0 or not os.path.exists(binary):
+            raise Failure(f"the bench did not build:\n{tail(log)}")
+        self.command = [binary]
+        self.random_start = ["+verilator+rand+reset+2", "+verilator+seed+{seed}"]
+
+    def run(self, table, seed, name):
+        log = os.path.join(self.folder, f"{name}.log")
+        random_start = [argument.format(seed=seed) for argument in self.random_start]
+        status = run(self.command + random_start + [f"+chains={table}", f"+seed={seed}"], log, cwd=self.folder)
+        results = {}
+        searches = {}
+        summary = None
+        with open(log, errors="replace") as output:
+            for line in output:
+                result = re.match(r"SCAN CHAIN (\d+) length \d+\s+\S+ checked (\d+) errors (\d+) unknown (\d+) (PASS|FAIL)",
+                                  line)
+                if result:
+                    results[int(result[1])] = (int(result[2]), int(result[3]), int(result[4]), result[5])
+                    continue
+                search = re.match(r"SCAN CHAIN (\d+) (shows .*)", line)
+                if search:
+                    searches[int(search[1])] = search[2].strip()
+                if line.startswith("SCAN SHIFT"):
+                    summary = line.strip()
+        return status, results, searches, summary, log
 
 
-def simulate(binary, table, folder, seed):
-    log = os.path.join(folder, "simulation.log")
-    status = run([binary, f"+chains={table}", f"+seed={seed}",
-                  "+verilator+rand+reset+2", f"+verilator+seed+{seed}"], log, cwd=folder)
-    results = {}
-    searches = {}
-    summary = None
-    with open(log, errors="replace") as output:
-        for line in output:
-            result = re.match(r"SCAN CHAIN (\d+) length \d+\s+\S+ checked (\d+) errors (\d+) unknown (\d+) (PASS|FAIL)",
-                              line)
-            if result:
-                results[int(result[1])] = (int(result[2]), int(result[3]), int(result[4]), result[5])
-                continue
-            search = re.match(r"SCAN CHAIN (\d+) (shows .*)", line)
-            if search:
-                searches[int(search[1])] = search[2].strip()
-            if line.startswith("SCAN SHIFT"):
-                summary = line.strip()
-    return status, results, searches, summary, log
+# A table with chain 0 one flop longer and chain 1 of the other polarity must fail on exactly those two,
+# and the search must find the traced values, or the bench is not checking what it claims to.
+def self_test(bench, chains, folder, seed):
+    table = os.path.join(folder, "chains_wrong.txt")
+    with open(table, "w") as output:
+        for chain in chains:
+            length = len(chain.flops) + (1 if chain.index == 0 else 0)
+            inverted = chain.inverted != (chain.index == 1)
+            output.write(f"{chain.index} {length} {int(inverted)}\n")
+    status, results, searches, summary, log = bench.run(table, seed, "self_test")
+    verdicts = [results.get(chain.index, (0, 0, 0, "MISSING"))[3] for chain in chains]
+    expected = ["FAIL", "FAIL"] + ["PASS"] * (len(chains) - 2)
+    found = [f"shows length {len(chain.flops)} {'inverted' if chain.inverted else 'true'}" for chain in chains[:2]]
+    if verdicts != expected or [searches.get(0), searches.get(1)] != found:
+        return f"bench self-test: wrong table gave {' '.join(verdicts)}, see {log}"
+    print(f"bench self-test: chain 0 one flop too long and chain 1 of the other polarity both failed, "
+          f"and the search found {found[0][6:]} and {found[1][6:]}")
+    return None
 
 
 def main():
@@ -428,11 +469,13 @@ def main():
     parser.add_argument("--break", dest="damage", choices=("crossed", "scan-in", "enable"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5))
+    parser.add_argument("--simulator", help="command that compiles and runs a file list in one step")
     arguments = parser.parse_args()
 
     began = time.time()
     layout = os.path.abspath(arguments.layout)
-    folder = os.path.join(arguments.work, f"break_{arguments.damage}" if arguments.damage else "netlist")
+    work = os.path.abspath(arguments.work)
+    folder = os.path.join(work, f"break_{arguments.damage}" if arguments.damage else "netlist")
     failures = []
     try:
         if not os.path.exists(layout):
@@ -456,14 +499,14 @@ def main():
         failures += check_membership(netlist, chains)
         table = write_chain_files(chains, folder)
 
-        sources, own = write_models(set(netlist.masters.values()), os.path.join(arguments.work, "models"))
+        sources, own = write_models(set(netlist.masters.values()), os.path.join(folder, "models"))
         step(f"{own} sequential cell models written, building the bench")
         started = time.time()
-        binary = build(sources + [netlist_path, BENCH], folder, arguments.jobs)
+        bench = Bench(sources + [netlist_path, BENCH], folder, arguments.jobs, arguments.simulator)
         step(f"build took {time.time() - started:.0f} s")
 
         started = time.time()
-        status, results, searches, summary, log = simulate(binary, table, folder, arguments.seed)
+        status, results, searches, summary, log = bench.run(table, arguments.seed, "shift")
         step(f"shift took {time.time() - started:.0f} s, {summary or 'no summary line'}")
     except Failure as failure:
         print(f"SCAN SHIFT FAIL: {failure}")
@@ -477,12 +520,17 @@ def main():
             f"{errors} of {checked} bits wrong, {unknown} unknown" if verdict == "FAIL" else "no result"
         if chain.index in searches:
             detail += f", {searches[chain.index]}"
-        print(f"chain {chain.index:2d}: {len(chain.flops)} flops, {'inverted' if chain.inverted else 'true'}, "
+        print(f"chain {chain.index:2d}: {len(chain.flops)} flops, {chain.buffers} buffers, {chain.inverters} inverters, "
+              f"{'inverted' if chain.inverted else 'true'}, "
               f"{chain.trace_note()}, shift {verdict} ({detail}) {'PASS' if passed else 'FAIL'}")
         if not passed:
             failures.append(f"chain {chain.index}")
     if summary is None or not summary.startswith("SCAN SHIFT PASS") or status != 0:
         failures.append(f"simulation exit {status}, see {log}")
+    elif not failures:
+        problem = self_test(bench, chains, folder, arguments.seed)
+        if problem:
+            failures.append(problem)
 
     minutes, seconds = divmod(int(time.time() - began), 60)
     if failures:

@@ -140,8 +140,8 @@ module tnm_scan_shift_tb;
     end
 
     // SHIFT
-    // A bit is driven before each rising edge and scan_out is read at the falling edge after it, so the
-    // reading after edge n carries the bit driven n - length edges earlier.
+    // scan_in changes and scan_out is read at the falling edge, half a period from the capturing edge.
+    // The reading after rising edge n holds the bit driven before edge n - length + 1.
     for (int chain = 0; chain < CHAINS; chain++) begin
       driven[chain].push_back(next_bit(chain));
       scan_in[chain] = driven[chain][0];
@@ -156,7 +156,7 @@ module tnm_scan_shift_tb;
     end
 
     // CHECK
-    // Readings start after the first edge, so seen[n] is the reading after edge n + 1.
+    // The first reading follows the first edge, so seen[n] is the reading after edge n + 1.
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int bits;
