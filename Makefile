@@ -13,13 +13,15 @@ FLOW_SDC ?= $(ROOT)/constraints/tnm_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-# The platform sets its own list with '=', so ours goes on the command line.
+# The platform sets its own list with '=', so ours goes on the command line. Options of the tree
+# builder that stock OpenROAD lacks come from the tools include as CTS_ARGS.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/tnm/config.mk WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 \
 	TNM_NETLIST=$(abspath $(NETLIST)) TNM_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(if $(CTS_ARGS),CTS_ARGS="$(CTS_ARGS)") \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: platform floorplan place cts route gds clean check-floorplan picture

@@ -192,7 +192,7 @@ def check_macros(report, design, sizes, settings):
         if previous_right is not None:
             gap = x - previous_right
             wanted = channel if index % 2 == 1 else 0.0
-            if not (wanted - 1e-3 <= gap <= wanted + site + 1e-3):
+            if not (wanted - 1e-3 <= gap <= wanted + 2 * site + 1e-3):
                 row_faults.append(f"gap {gap:.3f} um before {name}")
         previous_right = x + width
     report.check("bank orientation", not orientation_faults,

@@ -42,7 +42,6 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(TNM_FLOW)/cts_setup.tcl
 export POST_CTS_TCL = $(TNM_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -repair_clock_nets -max_skew 25 -clone_clock_gates
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING

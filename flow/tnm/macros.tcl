@@ -41,7 +41,9 @@ set row_width [expr {8 * (2 * $bank_width + $bank_channel)}]
 set x [snap_up [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2.0}] $core_x0 $site_width]
 set bank_y [expr {$core_y1 - $bank_height}]
 
-# The west bank of a pair is mirrored so both pin fields face the channel, and pairs abut back to back.
+# The west bank of a pair is mirrored so both pin fields face the channel, and pairs abut back to
+# back. The banks' M4 supply bars stop 48 nm short of their edge, and M4 wants 72 nm to the next bank's
+# obstruction, so back-to-back banks stand one site further apart than the grid alone would put them.
 set index 0
 foreach name $banks {
   if { $index % 2 == 0 } {
@@ -49,7 +51,7 @@ foreach name $banks {
     set next [expr {$x + $bank_width + $bank_channel}]
   } else {
     set orientation R0
-    set next [expr {$x + $bank_width}]
+    set next [expr {$x + $bank_width + $site_width}]
   }
   place_macro -macro_name $name -location [list $x $bank_y] -orientation $orientation
   set x [snap_up $next $core_x0 $site_width]

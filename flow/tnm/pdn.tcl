@@ -9,12 +9,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M7 straps reach the M1 rails through via stacks. The M6 straps are added after the grid is built
 # (pdn_straps.tcl), because the grid builder keeps these stacks away from any M6 strap of its own.
-set m7_spacing [expr {$m7_pair_tracks * 0.064 - $m7_width}]
-
+# Each net has a pair of 0.416 um straps every 8 um: the widest strap allowed is 0.544 um, and the
+# pair carries half as much again within the same share of tracks.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-  -offset 2.0 -starts_with POWER -snap_to_grid
+foreach net {VDD VSS} first {0 1} {
+  foreach twin {0 1} {
+    set offset [expr {2.0 + ($first * $m7_net_tracks + $twin * $m7_twin_tracks) * 0.064}]
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $offset -nets $net \
+      -snap_to_grid
+  }
+}
 
 # Stock V6 cuts stand 34 nm apart where the rules ask for 45, so every stack gets a wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch 0.078

@@ -101,8 +101,8 @@ foreach {net_name y cuts} $straps {
 puts "M6 straps: [expr {[llength $straps] / 3}] straps in $pieces_drawn pieces"
 
 # FEED POINTS
-# Every fifth M7 strap of each net is fed, every 40 um along it, standing for the chip above. The fed
-# straps are centred on the die.
+# Every fifth M7 pair of each net is fed, every 40 um along it, standing for the chip above. A feed
+# point covers both straps of its pair, and the fed pairs are centred on the die.
 set feed_file [file join $::env(RESULTS_DIR) feed_points.toml]
 set stream [open $feed_file w]
 puts $stream "\[power\]"
@@ -116,13 +116,21 @@ foreach net_name {VDD VSS} {
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
-  set xs [lsort -integer -unique $xs]
+  set pairs {}
+  foreach x [lsort -integer -unique $xs] {
+    if { [llength $pairs] > 0 && $x - [lindex $pairs end end] < round($m7_pitch / 4.0 * $dbu) } {
+      lset pairs end [concat [lindex $pairs end] $x]
+    } else {
+      lappend pairs [list $x]
+    }
+  }
   set points {}
-  set first_fed [expr {(([llength $xs] - 1) % $feed_every) / 2}]
-  for {set index $first_fed} {$index < [llength $xs]} {incr index $feed_every} {
-    set x [expr {[lindex $xs $index] / double($dbu)}]
+  set first_fed [expr {(([llength $pairs] - 1) % $feed_every) / 2}]
+  for {set index $first_fed} {$index < [llength $pairs]} {incr index $feed_every} {
     for {set y [expr {$core_y0 + $feed_pitch_y / 2.0}]} {$y < $core_y1} {set y [expr {$y + $feed_pitch_y}]} {
-      lappend points [format {["M7", %.3f, %.3f]} $x $y]
+      foreach x [lindex $pairs $index] {
+        lappend points [format {["M7", %.3f, %.3f]} [expr {$x / double($dbu)}] $y]
+      }
     }
   }
   puts $stream "sources.$net_name = \[[join $points {, }]\]"

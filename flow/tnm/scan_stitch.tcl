@@ -53,6 +53,18 @@ proc by_clock_group { column } {
 }
 
 # STITCH
+# Every scan port gets a buffer of its own beside its pin, as every other port has from placement.
+proc port_buffer { block bterm input output name } {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc net_of { block iterm name } {
   set net [$iterm getNet]
   if { $net == "NULL" } {
@@ -100,7 +112,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set previous [$scan_in getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  port_buffer $block $scan_in [$scan_in getNet] $previous "scan_in_buffer_$chain"
   foreach flop $column {
     set inst [lindex $flop 0]
     set si [$inst findITerm SI]
@@ -114,7 +127,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # The RTL ties scan_out low. The tie comes off and the port moves to the last flop's output.
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $scan_out connect $port_net
+  port_buffer $block $scan_out $previous $port_net "scan_out_buffer_$chain"
   remove_dead_drivers $tied
 }
 puts "Scan chains: $count flops in $chains chains of [lindex $lengths end] to [lindex $lengths 0]"

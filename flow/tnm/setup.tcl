@@ -14,11 +14,12 @@ set bank_channel 10.0              ;# between the pin edges of a facing pair
 set macro_keepout 1.0              ;# rows cut round every macro
 
 # POWER GRID
-set m7_width 0.544
+set m7_width 0.416
 set m7_pitch 8.0                   ;# per net, 125 tracks
-set m7_pair_tracks 62              ;# VSS sits 62 tracks east of VDD
+set m7_twin_tracks 9               ;# the two straps of a net, centre to centre
+set m7_net_tracks 62               ;# VSS pair east of the VDD pair
 set m6_width 0.288
 set m6_pitch 4.32                  ;# per net, about 16 rows
-set feed_every 5                   ;# fed M7 straps of each net
+set feed_every 5                   ;# fed M7 pairs of each net
 set feed_pitch_y 40.0
 
