@@ -11,3 +11,6 @@ cts-01,2026-12-22,cts,2,,,-21.8,-40.9,10.0,,,stock tree; SRAM clock pins on leaf
 cts-02,2026-12-22,cts,2,,,11.4,0,10.0,,,chains by clock gate; clock gates copied and sized; 12471 hold buffers
 cts-03,2026-12-22,cts,2,128684,24024,1.7,0,10.0,,,SRAM clock buffers from early tree nets; 6940 hold buffers; placement parasitics and clock wires as M5
 route-01,2026-12-22,route,2,132444,24341,7.1,0,3.1,0,0,global route 25.5% of tracks without overflow; detailed route 0 violations; extracted at both corners
+route-02,2026-12-22,route,2,,,-7.9,-16.8,,0,7,M7 pairs and M6 per net every 3.24 um; 7 router markers between back-to-back banks
+route-03,2026-12-22,route,2,,,-48.0,-1570,3.0,0,0,as route-02 with 74 nm bank gaps and buffered scan ports; M6 at 34.4% of tracks starves signals
+route-04,2026-12-22,route,2,132818,24309,11.5,0,9.1,0,0,M7 pairs and M6 per net every 4.32 um; DRC clean; grid 12.7% of M6 and 26.8% of M7
