@@ -16,11 +16,15 @@ module tnm_tb;
   // beat can be taken at edge R+2 and never earlier. The bench offers a beat from release and expects it
   // taken exactly there, which makes it an access in the first cycle after the reset ends.
   localparam int RELEASE_EDGE = 3;         // sample points from rst_n release to edge R+2
+  localparam int SCAN_RELEASE_EDGE = 1;    // scan_mode bypasses the synchronizer, so edge R takes the beat
+  localparam realtime SCAN_PERIOD = 10.0;
 
   // PORTS
   logic         clk;
   logic         scan_clk;
   logic         rst_n;
+  logic         scan_mode;
+  logic         scan_en;
   logic [15:0]  scan_out;
   logic [255:0] ingest_tdata;
   logic [1:0]   ingest_tkeep;
@@ -39,8 +43,8 @@ module tnm_tb;
     .clk           (clk),
     .scan_clk      (scan_clk),
     .rst_n         (rst_n),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .scan_in       (16'd0),
     .scan_out      (scan_out),
     .ingest_tdata  (ingest_tdata),
@@ -83,6 +87,11 @@ module tnm_tb;
   bit           release_watch = 0;
   longint       released_cycle = 0;
   longint       release_edges = -1;
+  int           release_edge = RELEASE_EDGE;
+  bit           scan_clocked = 0;          // sample and drive follow scan_clk
+  bit           outputs_held = 0;          // outputs_seen is valid for the steady check
+  logic [261:0] outputs_seen;
+  longint       scan_changes = 0;
   int unsigned  next_reference = 0;
   bit           used_groups[logic [31:0]];
 
@@ -128,7 +137,7 @@ module tnm_tb;
     end
 
     if (release_watch) begin
-      if (ingest_tready === 1'b1 && cycle - released_cycle < RELEASE_EDGE) begin
+      if (ingest_tready === 1'b1 && cycle - released_cycle < release_edge) begin
         fail("ingest_tready high while the internal reset is still asserted");
       end else if (ingest_tready === 1'b1) begin
         release_watch = 0;
@@ -136,7 +145,7 @@ module tnm_tb;
         if (ingest_tvalid !== 1'b1) begin
           fail("no beat was offered when ingest_tready first rose after reset");
         end
-      end else if (cycle - released_cycle >= RELEASE_EDGE) begin
+      end else if (cycle - released_cycle >= release_edge) begin
         fail("ingest_tready low in the first cycle after the internal reset ended");
       end
     end
@@ -251,34 +260,77 @@ module tnm_tb;
     endcase
   endfunction
 
+  function automatic logic [261:0] outputs_now();
+    return {ingest_tready, result_tvalid, result_tuser, result_tlast, result_tkeep, result_tdata};
+  endfunction
+
+  // Every output comes from a register on the rising edge of the selected clock, or from rst_n. In scan mode
+  // the outputs are read a quarter period after each rising edge of scan_clk and again just before the next
+  // one, and the two must agree while rst_n stays high.
+  function automatic void check_steady();
+    if (outputs_held && rst_n === 1'b1 && outputs_now() !== outputs_seen) begin
+      fail($sformatf("an output moved between rising edges of scan_clk: %h became %h", outputs_seen, outputs_now()));
+    end
+  endfunction
+
   // CLOCKS
   initial begin
     clk = 1'b0;
     wait (running);
     forever begin
       #(period / 2);
-      sample();
+      if (!scan_clocked) begin
+        sample();
+      end
       clk = 1'b1;
       #(period / 2);
       clk = 1'b0;
-      drive();
+      if (!scan_clocked) begin
+        drive();
+      end
     end
   end
 
+  // In scan mode the bench drives a quarter period after the rising edge, clear of the falling edge.
   initial begin
     scan_clk = 1'b0;
     forever begin
-      #5;
-      scan_clk = !scan_clk;
+      #(SCAN_PERIOD / 2);
+      if (scan_clocked) begin
+        check_steady();
+        sample();
+      end
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 4);
+      if (scan_clocked) begin
+        if (outputs_held && outputs_now() !== outputs_seen) begin
+          scan_changes++;
+        end
+        outputs_seen = outputs_now();
+        outputs_held = (rst_n === 1'b1);
+        drive();
+      end
+      #(SCAN_PERIOD / 4);
+      scan_clk = 1'b0;
     end
   end
 
   // RESET
+  task automatic clock_edge();
+    if (scan_clocked) begin
+      @(posedge scan_clk);
+    end else begin
+      @(posedge clk);
+    end
+  endtask
+
   // Asserts rst_n between edges, drops what the bench's own stream models hold, and releases it a quarter
-  // period after an edge with the beats of after ready to go.
-  task automatic pulse_reset(real phase, int cycles, tnm_tb_stimulus after);
-    @(posedge clk);
-    #(period * phase);
+  // period after an edge with the beats of after ready to go. The mode (scan or not) changes while rst_n is
+  // low. In scan mode the release comes an eighth of a period after the edge, ahead of the steady check.
+  task automatic pulse_reset(real phase, int cycles, tnm_tb_stimulus after, bit scan = 0);
+    clock_edge();
+    #((scan_clocked ? SCAN_PERIOD : period) * phase);
+    outputs_held = 0;
     rst_n = 1'b0;
     #0.001;
     if (ingest_tready !== 1'b0 || result_tvalid !== 1'b0) begin
@@ -293,10 +345,13 @@ module tnm_tb;
     model.reset();
     drive();
 
+    scan_mode = scan;
+    scan_clocked = scan;
+    release_edge = scan ? SCAN_RELEASE_EDGE : RELEASE_EDGE;
     repeat (cycles) begin
-      @(posedge clk);
+      clock_edge();
     end
-    #(period / 4);
+    #(scan ? SCAN_PERIOD / 8 : period / 4);
     if (after != null) begin
       foreach (after.beats[index]) begin
         outgoing.push_back(after.beats[index]);
@@ -608,6 +663,31 @@ module tnm_tb;
       return;
     end
     expect_that(!batch.overflow && batch.rows_offered == PARTITIONS * BANK_ROWS, "the full batch after reset must fill every bank");
+
+    // Scan mode: scan_mode selects scan_clk and bypasses the reset synchronizer. scan_en stays low, so every
+    // flop keeps its functional input as in a capture cycle. An empty batch must complete there, and no
+    // output may move away from a rising edge of scan_clk.
+    after = new();
+    after.configure(2, 1, 32'h5CA1_0002);
+    after.configure(2, 0, '0);
+    pulse_reset(0.3, 4, after, 1);
+    wait_drained();
+    $display("scan mode: the first beat after release was taken %0d edges later, %0d output changes seen",
+             release_edges, scan_changes);
+    batch = finished_batch(2);
+    if (failed) begin
+      return;
+    end
+    expect_that(scan_changes > 0, "no output moved in scan mode, so the steady check saw nothing");
+
+    // Back to functional mode.
+    after = new();
+    after.configure(3, 1, 32'h0FF5_CA17);
+    random_batch(after, 400, 4, 8, 0);
+    after.configure(3, 0, '0);
+    pulse_reset(0.3, 5, after);
+    wait_drained();
+    void'(finished_batch(3));
   endtask
 
   // BACK-TO-BACK BATCHES
@@ -1080,6 +1160,8 @@ module tnm_tb;
   // MAIN
   initial begin
     rst_n = 1'b1;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
     ingest_tvalid = 1'b0;
     ingest_tuser = 1'b0;
     ingest_tlast = 1'b0;
