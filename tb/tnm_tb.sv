@@ -765,10 +765,68 @@ module tnm_tb;
     ready_percent = 30;
     send(stimulus);
     wait_drained();
-    for (int index = 0; index < 4; index++) begin
+
+    // Twelve batches of short runs, with the result port always ready.
+    stimulus = new();
+    for (int batch = 0; batch < 12; batch++) begin
+      short_runs(stimulus, $urandom(), 5, 8 + 2 * (batch % 4));
+    end
+    stimulus.configure(1, 0, '0);
+    ready_mode = READY_HIGH;
+    send(stimulus);
+    wait_drained();
+    for (int index = 0; index < 16; index++) begin
       void'(finished_batch(index));
     end
   endtask
+
+  // SHORT RUNS
+  // The partitions of engine 0 get runs of one row after a first partition of longer runs, so its leaves
+  // wait on descriptor fetches, while load runs of one row in every other partition keep the descriptor
+  // store busy. Leaf 2 (run 2) trails in the early partitions and leads in the one before last, so its
+  // row there is taken the moment it arrives. Partition last alone has a run 3 (leaf 3), keyed below run 2.
+  // When leaf 2 then waits for its last descriptor with an empty buffer, the run 3 row must still wait.
+  function automatic void short_runs(tnm_tb_stimulus stimulus, logic [31:0] seed, int last, int load);
+    logic [31:0] groups[PARTITIONS];
+    int lengths[PARTITIONS][RUNS];
+    int place;
+    int key;
+
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      groups[partition] = fresh_group(partition, seed);
+      place = partition - first_partition(0, ENGINES);
+      for (int run = 0; run < RUNS; run++) begin
+        if (owner_of(partition) != 0) begin
+          lengths[partition][run] = (run < load) ? 1 : 0;
+        end else if (place == 0) begin
+          lengths[partition][run] = (run < 3) ? 4 : (run == 3) ? 1 : 0;
+        end else if (place < last) begin
+          lengths[partition][run] = (run < 3) ? 1 : 0;
+        end else if (place == last) begin
+          lengths[partition][run] = (run < 4) ? 1 : 0;
+        end else begin
+          lengths[partition][run] = (run < 2) ? 1 : 0;
+        end
+      end
+    end
+
+    stimulus.configure(64, 1, seed);
+    for (int run = 0; run < RUNS; run++) begin
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        place = partition - first_partition(0, ENGINES);
+        key = 500;
+        if (owner_of(partition) == 0 && run == 2) begin
+          key = (place >= last - 1) ? 900 : 0;
+        end else if (owner_of(partition) == 0 && run == 3 && place == last) begin
+          key = 0;
+        end
+        for (int row = 0; row < lengths[partition][run]; row++) begin
+          stimulus.add(new_row(groups[partition], 64'(key + $urandom_range(99))));
+        end
+      end
+      stimulus.end_run();
+    end
+  endfunction
 
   // PARTITION LIMITS
   // Four batches: exactly 256 rows in partition full, then 257, then 16 runs in partition sparse, then 17. Rows of
