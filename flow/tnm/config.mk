@@ -43,6 +43,7 @@ export PRE_CTS_TCL = $(TNM_FLOW)/cts_setup.tcl
 export POST_CTS_TCL = $(TNM_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -3,8 +3,9 @@ set block [ord::get_db_block]
 # SCAN ENABLE TREE
 # Clock gates that the tree builder copied hang on the scan_en tree. Repairs leave a net alone while
 # case analysis holds it, so the constant is lifted for one repair and comes back with the constraints.
+# The margin covers the routed wires, which the later repairs no longer see on this tree.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 25
 
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival, which the constraints find once the tree stands.

@@ -54,14 +54,16 @@ proc by_clock_group { column } {
 
 # STITCH
 # Every scan port gets a buffer of its own beside its pin, as every other port has from placement.
-proc port_buffer { block bterm input output name } {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+# Repairs keep them (dont_touch), or the setup repair takes them out again.
+proc port_buffer { block bterm input output name {master BUFx2_ASAP7_75t_L} } {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   set pin [lindex [$bterm getBPins] 0]
   set box [$pin getBBox]
   $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
   $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
   return $buffer
 }
 
@@ -112,8 +114,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
-  port_buffer $block $scan_in [$scan_in getNet] $previous "scan_in_buffer_$chain"
+  # Scan inputs count from the mean clock arrival, and the chain's first flop may be clocked 80 ps
+  # after it. Two hold cells behind the port buffer keep its hold in shift at every corner.
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  port_buffer $block $scan_in [$scan_in getNet] $buffered "scan_in_buffer_$chain"
+  set delayed [odb::dbNet_create $block "scan_in_delayed_$chain"]
+  port_buffer $block $scan_in $buffered $delayed "scan_in_hold_${chain}_0" HB4xp67_ASAP7_75t_R
+  set previous [odb::dbNet_create $block "scan_in_held_$chain"]
+  port_buffer $block $scan_in $delayed $previous "scan_in_hold_${chain}_1" HB4xp67_ASAP7_75t_R
   foreach flop $column {
     set inst [lindex $flop 0]
     set si [$inst findITerm SI]
