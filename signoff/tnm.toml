@@ -1,10 +1,14 @@
-include = "signoff/tnm.limits.toml"
+include = ["signoff/tnm.limits.toml", "signoff/tnm.power.toml"]
 design = "design.json"
+
+# A run may judge a saved copy of the layout: -D layout=FOLDER.
+[vars]
+layout = "build/flow/final"
 
 [files]
 synth = "build/synth/tnm.v"
-def = "build/flow/final/tnm.def"
-gds = "build/flow/final/tnm.gds"
+def = "$layout/tnm.def"
+gds = "$layout/tnm.gds"
 
 # MODES
 [[mode]]
