@@ -26,6 +26,21 @@ module tnm_reset_sync (
     .QN     (synced_n)
   );
 
-  assign reset_n = scan_mode ? rst_n : synced_n;
+  // BYPASS
+  // The bypass is built from kit cells, so synthesis cannot fold the raw reset into the logic it feeds.
+  logic functional_select;
+
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A  (scan_mode),
+    .Y  (functional_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (rst_n),
+    .A2 (scan_mode),
+    .B1 (synced_n),
+    .B2 (functional_select),
+    .Y  (reset_n)
+  );
 
 endmodule
