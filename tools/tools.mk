@@ -8,6 +8,10 @@ OPENROAD_EXE ?= /usr/local/bin/laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
+# PLACE AND ROUTE
+# Options of the tree builder that stock OpenROAD lacks: a skew bound and copies of busy clock gates.
+CTS_ARGS ?= -repair_clock_nets -max_skew 25 -clone_clock_gates
+
 # SYNTHESIS
 SYNTH_DIR ?= $(abspath build/synth)
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
