@@ -5,7 +5,8 @@ PLATFORM_COPY := $(BUILD)/platform/asap7_m7
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tnm/base
 
 -include tools/tools.mk
--include $(FLOW_WORK)/local.mk
+-include tools/simulation.mk
+-include scripts/scan_shift.mk
 
 SYNTH_DIR ?= build/synth
 NETLIST ?= $(SYNTH_DIR)/tnm.v
@@ -98,3 +99,42 @@ picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_COPY=$(PLATFORM_COPY) LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) \
 	  LAYOUT_IMAGE=$(LAYOUT_FULL) openroad -exit -no_init flow/tnm/picture.tcl
 	convert $(LAYOUT_FULL) -resize 900x -colors 64 doc/layout.png
+
+# CONTINUOUS INTEGRATION
+# Every step stops the run on a failure. Sign-off exits 0 on PASS, OPEN and PARTIAL, so an item that
+# signoff/pending lists does not stop it.
+CI_OUT := build/ci
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tnm/base
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-function ci-flow ci-layout feed-points signoff
+
+ci: ci-function ci-flow ci-layout
+
+ci-function:
+	$(PYTHON) -m pytest -q model
+	signoff run signoff/tnm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+
+ci-flow: gds
+	$(MAKE) --no-print-directory check-floorplan
+	$(PYTHON) scripts/check_flow.py --logs $(FLOW_LOGS)
+	$(PYTHON) scripts/check_gds_layers.py $(FLOW_WORK)/final/tnm.gds
+	signoff run signoff/tnm.toml --early $(FLOW_RESULTS)/3_place.odb.def --out $(CI_OUT)/early
+
+ci-layout: ci-flow
+	signoff run signoff/tnm.toml --only placement,macros,grid,routing -j $(SIGNOFF_CORES) --out $(CI_OUT)/layout
+	$(MAKE) --no-print-directory equivalence-layout
+	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory scan-shift DEF=$(FLOW_WORK)/final/tnm.def
+
+# SIGN-OFF
+# The feed points follow the grid: write them again after a change of the grid script.
+feed-points: gds
+	$(PYTHON) scripts/feed_points.py --def $(FLOW_WORK)/final/tnm.def --out signoff/tnm.power.toml
+
+signoff: gds
+	$(MAKE) --no-print-directory check-floorplan
+	$(PYTHON) scripts/check_gds_layers.py $(FLOW_WORK)/final/tnm.gds
+	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory scan-shift DEF=$(FLOW_WORK)/final/tnm.def
+	signoff run signoff/tnm.toml -j 4
