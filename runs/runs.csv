@@ -14,3 +14,6 @@ route-01,2026-12-22,route,2,132444,24341,7.1,0,3.1,0,0,global route 25.5% of tra
 route-02,2026-12-22,route,2,,,-7.9,-16.8,,0,7,M7 pairs and M6 per net every 3.24 um; 7 router markers between back-to-back banks
 route-03,2026-12-22,route,2,,,-48.0,-1570,3.0,0,0,as route-02 with 74 nm bank gaps and buffered scan ports; M6 at 34.4% of tracks starves signals
 route-04,2026-12-22,route,2,132818,24309,11.5,0,9.1,0,0,M7 pairs and M6 per net every 4.32 um; DRC clean; grid 12.7% of M6 and 26.8% of M7
+route-05,2026-12-22,route,2,,,-5.8,-5.8,,0,0,hold cells on scan inputs; scan_en tree slew margin 25%; setup margin 20 ps; flow report
+route-06,2026-12-22,route,2,137236,24647,-7.0,-21.7,,0,0,setup margin 35 ps; sign-off slack passes in both modes and all corners; 13 pins 6 ps over the slew limit
+route-07,2026-12-22,route,2,,,-17.7,-35.9,,0,0,setup margin 20 ps and 10% slew margin; 4 leaf clock gate enables fail in the flow report

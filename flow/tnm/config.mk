@@ -36,6 +36,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TNM_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TNM_FLOW)/place_repair.tcl
+export SLEW_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
