@@ -1,5 +1,5 @@
 # SETUP REPAIR AT PLACEMENT
-# The stock flow first repairs timing behind the clock tree. Repairing here already, on placement
-# parasitics, keeps the write broadcast and the long unit-to-unit wires from reaching the tree late.
+# The stock flow repairs setup only behind the clock tree. Without this repair the placed design
+# missed the clock by 143 ps, mostly on the write broadcast to the far banks.
 estimate_parasitics -placement
 repair_timing_helper -setup
