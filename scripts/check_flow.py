@@ -5,12 +5,13 @@ import pathlib
 import sys
 
 # FIGURES FROM THE FLOW'S OWN REPORTS
-# Each item: metrics file, key, lower bound, and the sign-off check whose pending row may hold a miss.
+# Each item: metrics file, key, label, the pending row that may hold a miss, and the bound. The rows
+# are the project's own (keys without a colon), since sign-off judges its own figures apart.
 ITEMS = [
-    ("5_2_route.json", "detailedroute__route__drc_errors", "router violations", "routing", lambda value: value == 0),
-    ("5_2_route.json", "detailedroute__antenna__violating__nets", "antenna nets", "antenna", lambda value: value == 0),
-    ("6_report.json", "finish__timing__setup__ws", "setup slack (ps)", "slack", lambda value: value >= 0),
-    ("6_report.json", "finish__timing__hold__ws", "hold slack (ps)", "slack", lambda value: value >= 0),
+    ("5_2_route.json", "detailedroute__route__drc_errors", "router violations", "flow_routing", lambda value: value == 0),
+    ("5_2_route.json", "detailedroute__antenna__violating__nets", "antenna nets", "flow_antenna", lambda value: value == 0),
+    ("6_report.json", "finish__timing__setup__ws", "setup slack (ps)", "flow_setup_slack", lambda value: value >= 0),
+    ("6_report.json", "finish__timing__hold__ws", "hold slack (ps)", "flow_hold_slack", lambda value: value >= 0),
     ("6_report.json", "finish__flow__errors__count", "flow errors", None, lambda value: value == 0),
 ]
 
@@ -23,9 +24,8 @@ def pending_checks(path):
         fields = line.split(None, 1)
         if not fields or fields[0].startswith("#"):
             continue
-        parts = fields[0].split(":")
-        if len(parts) >= 2:
-            listed[parts[1]] = fields[1] if len(fields) > 1 else ""
+        if ":" not in fields[0]:
+            listed[fields[0]] = fields[1] if len(fields) > 1 else ""
     return listed
 
 
