@@ -116,6 +116,7 @@ ci-function:
 	signoff run signoff/tnm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
 
 ci-flow: gds
+	$(FLOW) 2_floorplan.odb.def 3_place.odb.def
 	$(MAKE) --no-print-directory check-floorplan
 	$(PYTHON) scripts/check_flow.py --logs $(FLOW_LOGS)
 	$(PYTHON) scripts/check_gds_layers.py $(FLOW_WORK)/final/tnm.gds
@@ -133,6 +134,7 @@ feed-points: gds
 	$(PYTHON) scripts/feed_points.py --def $(FLOW_WORK)/final/tnm.def --out signoff/tnm.power.toml
 
 signoff: gds
+	$(FLOW) 2_floorplan.odb.def 3_place.odb.def
 	$(MAKE) --no-print-directory check-floorplan
 	$(PYTHON) scripts/check_gds_layers.py $(FLOW_WORK)/final/tnm.gds
 	$(MAKE) --no-print-directory reset-check
