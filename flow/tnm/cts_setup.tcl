@@ -16,6 +16,11 @@ set y [expr {[$core yMin] + (([$die yMin] + [$die yMax]) / 2 - [$core yMin]) / $
 $mux setLocation $x $y
 $mux setPlacementStatus PLACED
 
+# The mux must stay one cell. Copies of it, which the tree builder may make of gates in the clock
+# network, each get scan_clk through a wire of their own that the tree does not balance, and shift
+# hold then fails by up to 105 ps.
+set_dont_touch [get_cells u_clock_mux.u_mux]
+
 # CLOCK WIRES
 set_wire_rc -clock -layer M5
 
