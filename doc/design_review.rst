@@ -4,17 +4,20 @@ Sialkota-TNM design review
 
 The plan was reviewed against the requirements before design work began. Each finding was shown
 with a failing case, and the plan was fixed before the RTL was written. A second review of the
-changed plan found S1 and S2. Bench runs are named by their +test argument.
+changed plan found S1 and S2. Bench runs are named by their +test argument. The last column names
+the covering runs that now exist, from the bench, synthesis, placement, routing and the first whole
+sign-off run (run1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 32 23
+   :widths: 5 7 28 28 18 14
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Existing runs
    * - R1
      - serious
      - With ``result_tready`` taken straight into the output register, ready rising a cycle after
@@ -22,6 +25,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
      - A 2-entry output skid buffer. ``result_tready`` drives only its control.
      - +test=ready_random, with ready random and toggling every cycle, beat for beat against the
        model
+     - +test=ready_random +seed=1 and +seed=2
    * - R2
      - serious
      - Scan flops have no reset. A synchronous reset lets the ports accept beats for 2 or 3 edges
@@ -32,6 +36,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
        ``ingest_tready`` and ``result_tvalid`` low.
      - +test=reset, with reset between edges in mid-traffic, no handshake during reset and a
        transfer in the first cycle after release
+     - +test=reset. The bypass built from kit cells is not yet judged by a whole sign-off run.
    * - R3
      - serious
      - A register with a reset value behind a clock gate whose enable is 0 or unknown in reset
@@ -39,6 +44,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
      - The internal reset is ORed into every such gate enable.
      - +test=reset in the four-state simulation (no control output unknown after reset), and on
        the netlist from a random start state
+     - +test=reset
    * - R4
      - serious
      - A reset during the drain leaves the batch without ``result_tlast``, and a sink that is not
@@ -46,6 +52,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
      - ``rst_n`` is the reset of both stream neighbours, and a reset drops the batch in flight.
        The interface says so.
      - +test=reset, in mid-drain with the stream models reset too, then a full batch from clean
+     - +test=reset
    * - R5
      - serious
      - A closing configuration beat overwrote the merging batch's N, and a seed applied at decode
@@ -54,12 +61,14 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
        copied at the close and truncation is cleared every batch.
      - +test=batches, back to back with different N and seed, ingest held so old rows wait behind
        the new beat, and two batches of one group
+     - +test=batches
    * - R6
      - serious
      - All rows of a group go to one bank. Sixteen fixed 4-row queues gave 1.93 rows a cycle at 4
        rows a group and 1.54 at 8, against 1.95.
      - A shared 64-row store of 16 linked per-bank queues, popping the two oldest heads.
      - +test=workload (``ingest_rows_per_cycle`` at 8 rows a group) and +test=groups32
+     - +test=workload, +test=groups32
    * - R7
      - serious
      - A 4,096-row batch of random groups overflows some partition in every trial. The full
@@ -68,6 +77,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
        The host limit is given (and replaced by S1).
      - +test=workload (balanced, no overflow), +test=overflow (random full batch with the flag),
        +test=limits (256 and 257 rows, 16 and 17 runs)
+     - +test=workload, +test=overflow, +test=limits
    * - R8
      - serious
      - 2-row leaves with a 3-edge refill drain a one-run partition at 0.50 to 0.67 rows a cycle.
@@ -75,27 +85,32 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
      - 4-row leaves. Banks clocked ahead of their input registers. Size table updated.
      - +test=one_run, the first synthesis (cell count) and the placement run (hold at the SRAM
        pins)
+     - +test=one_run, synth-02, cts-03 and run1 (hold passed at every corner)
    * - R9
      - serious
      - The bank row with 4 um gaps (375.5 um) was wider than the 2:1 core at 3 or 2 engines.
      - Pairs abut back to back, giving 347.5 um, which fits any cell area above 11,600 um2.
      - The floorplan check and the first placement run
+     - place-04 (floorplan check passes)
    * - R10
      - serious
      - At 3 engines, ownership of 4 partitions an engine leaves banks without an engine.
      - Engine e owns floor(16e/E) to floor(16(e+1)/E) - 1. The sequence field fits the largest
        share.
      - +test=cases and +test=workload at ``ENGINES`` 2, 3 and 4
+     - +test=cases and +test=workload at ``ENGINES`` = 2. synth-03 and synth-04 built 3 and 4.
    * - R11
      - minor
      - Longest-queue-first popping left single rows waiting up to 51 cycles with their bank idle.
      - Oldest-first popping and bypass. Contention is defined for the latency assertion.
      - The latency assertion, in every bench run
+     - every bench run
    * - R12
      - minor
      - Merge time ignored the two-row result port. With every row surviving, a merge takes 2,048
        cycles and the rate is 1.0, not 1.33.
      - Merge time is max(largest engine share, survivors / 2).
+     - +test=all_survive
      - +test=all_survive
    * - R13
      - minor
@@ -103,16 +118,19 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
        defined.
      - Order is defined within a group only. The bench compares group by group.
      - +test=ready_random
+     - +test=ready_random
    * - R14
      - minor
      - M7 straps 20 um apart left some banks with only one supply net over them.
      - Straps of each net every 8 um, feed points on every fifth strap.
      - The grid and macro checks and the IR run
+     - route-04 (grid share). The IR drop is not yet judged (run1).
    * - R15
      - serious
      - The CRC is affine in its initial value. Groups that collide under one seed collide under all.
      - The CRC is rotated right by seed bits 4:0 before bits 3:0 are taken.
      - The model's unit test that two seeds split colliding groups, and +test=seeds
+     - +test=seeds
    * - S1
      - serious
      - The host limit of about 3,300 rows hashed rows one by one. At 128 rows a group (16 runs of
@@ -122,6 +140,7 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
        seed can be changed.
      - ``python3 model/batch_limit.py`` (the interface's host table) and +test=overflow with
        randomly hashed multi-row groups
+     - +test=overflow
    * - S2
      - serious
      - At 4 engines, N = 32 and 128-row groups, all engines offer survivors at once and the port
@@ -131,8 +150,14 @@ changed plan found S1 and S2. Bench runs are named by their +test argument.
        engines are planned.
      - +test=workload, with ``drain_rows_per_cycle`` taken at N = 32 as well, at ``ENGINES`` 2, 3
        and 4
+     - +test=workload at ``ENGINES`` = 2
 
 The review also checked and found sound: the macro sizes and pin layout, the 561 pins at about
-0.68 um on the south edge, the three port budgets, the tree's one-cycle loop (about 580 ps with
+0.68 um on the south edge (0.707 um in the frozen outline, place-04), the three port budgets, the tree's one-cycle loop (about 580 ps with
 derate and uncertainty), the SRAM read path, the write broadcast across the die, the worst-case
 ingest of 1.0 rows a cycle, the descriptor fields and the M1 rail drop at a 40 um feed pitch.
+
+Since the review, the tree's loop and the SRAM read path have met timing in layout. Placement left
++17.7 ps of setup slack at SS (place-04), and sign-off's extracted timing passed setup and hold in
+both modes at every corner in run1. The IR drop at the workload (R14 and the grid) has not yet been
+judged.

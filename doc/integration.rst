@@ -10,9 +10,20 @@ behaviour are given in Sialkota-TNM interface, and the design in Sialkota-TNM pl
 Placement
 =========
 
-The outline is 2:1 with every pin on the long south edge. It is set from the first synthesis and
-frozen with the RTL, and the README records it. The plan estimates about 364 x 182 um for the core
-at the planned 2 engines. The block is placed in R0, with its south edge facing the stream
+The outline is 2:1 with every pin on the long south edge. It was set from the first synthesis at
+2 engines and is frozen with the RTL (place-04):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 405.594 x 202.8 um (82,254 um2)
+   * - core
+     - 396.954 x 198.48 um (78,787 um2)
+
+The block is placed in R0, with its south edge facing the stream
 neighbours. A mirrored copy reverses the pin order and needs neighbours laid out for it.
 
 The 16 banks fill the north edge of the block, and M5 to M7 pass over them. Top-level routes over
@@ -22,7 +33,7 @@ Pins
 ====
 
 All 561 pins sit on the south edge, spread over the core width at a pitch of the core width
-divided by 561 (about 0.65 um at 364 um) and snapped to the layer's tracks. They alternate between
+divided by 561 (0.707 um) and snapped to the layer's tracks. They alternate between
 M3 and M5, starting with M3 at the west end. From west to east:
 
 .. list-table::
@@ -52,8 +63,8 @@ This is the neighbours' own order, so the stream buses reach the block without c
 Clock and reset
 ===============
 
-``clk`` enters at the south centre (position 262, about 12 um west of the centre line) and runs to
-the tree root at the block's centre. The port budgets are taken from the mean clock arrival at the
+``clk`` enters at the south centre (position 262, 12.7 um west of the centre line) and runs to the
+clock mux at the block's centre, which is the root of the tree. The port budgets are taken from the mean clock arrival at the
 port registers, so the top balances its clock to the block's clock pin with the latency in the
 block's Liberty views. ``scan_clk`` is used only in shift and is asynchronous to ``clk``.
 
@@ -74,7 +85,8 @@ block's Liberty views. ``scan_clk`` is used only in shift and is asynchronous to
      - driven as by a ``BUFx2_ASAP7_75t_R``, with 4 fF of load on every port
 
 ``rst_n`` is asserted asynchronously and must stay low for at least 4 ``clk`` cycles. It must also
-reset the ingest source and the result sink. A reset drops the batch in flight and can stop the
+reset the ingest source and the result sink. With ``scan_mode`` high the reset synchronizer is
+bypassed and every clock gate in the block is open. A reset drops the batch in flight and can stop the
 result stream without ``result_tlast``, so a sink that is not reset would join the cut batch to the
 next one. While the block is in reset, ``ingest_tready`` and ``result_tvalid`` are low.
 
@@ -123,15 +135,19 @@ the feed points adds to it, since the drops of the levels add. The chip must the
 own share with the block's 3% on top. The block's IR run uses 3.0 mW for each bank and 1.0 mW for
 the descriptor SRAM, 49 mW of macros in all (estimates), and the cell activity of the workload run.
 
+Each net has a pair of M7 straps every 8 um and an M6 strap every 4.32 um. The grid takes 12.7% of
+the M6 tracks and 26.8% of the M7 tracks (route-04), which is what top-level routes over the block
+must share with. The feed points for the IR run are written from the layout. The
+IR drop has not yet been judged at sign-off.
+
 Not yet measured
 ================
 
-The following figures are targets until their runs are recorded in the run table:
+The synthesis (synth-02, 104,520 cells at ``ENGINES`` = 2), the outline and the chains (place-04),
+the grid share (route-04) and the routed timing are measured. Sign-off's extracted timing passed
+setup and hold in both modes at every corner in the first whole sign-off run (run1), with the port
+budgets as above. The following are still open:
 
-* the first synthesis's cell count, and so the final ``ENGINES`` and the frozen outline,
-* timing at every corner and mode, the port budgets and hold at the SRAM pins,
-* the static IR drop and the grid's share of M6 and M7,
-* the scan chains and their balance,
-* the bench figures for ingest and drain,
+* the static IR drop at the workload,
 * the clock latency and power that the Liberty views will carry,
-* DRC and LVS of the GDS.
+* DRC and LVS of the GDS, which the first whole sign-off run did not finish.

@@ -239,10 +239,12 @@ batch, then a configuration beat that closes it (with start = 1 if the next batc
 that arrived before the closing beat belong to the old batch and use the old seed, even when they
 are still inside the block.
 
-From the cycle after the closing configuration beat is accepted, ``ingest_tready`` is low until the
-last result beat of that batch has been accepted. The number of cycles depends on the merge and is
-not fixed. Then ``ingest_tready`` returns, and the new batch, if the closing beat opened one, takes
-rows.
+From the cycle after the closing configuration beat is accepted, ``ingest_tready`` is low until
+after the last result beat of that batch has been accepted. The number of cycles depends on the
+merge and is not fixed. Let edge L be the edge that accepts the last result beat. The block marks
+the beat taken after edge L and signals the end of the merge after edge L+1, and ``ingest_tready``
+may be high from the cycle after edge L+2. The earliest beat of the new batch, if the closing beat
+opened one, is therefore taken at edge L+3.
 
 The result of a batch holds, for every group, its first min(N, rows) rows in key order, where
 dropped rows never count. Rows with equal group and key leave in ingest order (the earlier run
@@ -276,6 +278,10 @@ released just after edge R+1. ``ingest_tready`` may be high from the cycle after
 earliest beat that can be accepted is therefore taken at edge R+2. Both stream neighbours reset with
 ``rst_n``, so a beat held by the source through the reset is offered again as a new transfer.
 
+With ``scan_mode`` high the synchronizer is bypassed and the internal reset follows ``rst_n``, so the
+first beat after release can be taken at the first rising edge of ``scan_clk``. Every clock gate is open in scan
+mode.
+
 Outcomes where requests meet
 ============================
 
@@ -296,8 +302,8 @@ Outcomes where requests meet
    * - configuration beat inside a run
      - The run ends after the rows before it. The beat's own data and ``tkeep`` are ignored.
    * - configuration beat while a batch merges
-     - Cannot arrive. ``ingest_tready`` is low from the cycle after the closing beat until the last
-       result beat is accepted.
+     - Cannot arrive. ``ingest_tready`` is low from the cycle after the closing beat until edge L+2,
+       two edges after the last result beat is accepted.
    * - configuration beat with start = 0 and no batch open
      - Ends the run. Nothing else happens.
    * - data with no batch open

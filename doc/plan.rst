@@ -150,15 +150,18 @@ register), packs them into beats (two rows, or one row in row 0) and sends them 
 output skid buffer. Only that buffer's control sees ``result_tready``. When ``merging`` is high,
 every engine is done and nothing is left inside, it sends the last beat with any final rows (or
 ``tkeep`` 00), ``result_tlast`` set and ``result_tuser`` equal to the batch's overflow flag.
-``last_sent`` pulses when that beat is accepted. ``result_tvalid`` is ANDed with the internal reset.
+The flag that this beat was accepted is registered inside the output stage, so ``last_sent``
+pulses in the cycle after the acceptance. ``result_tvalid`` is ANDed with the internal reset.
 
 Batch control (``tnm_batch_control``)
 -------------------------------------
 
 Three states: idle, merging and flushing. On ``batch_closed`` it latches ``merge_n`` and
 ``merge_overflow``, waits 4 cycles for the last bank and descriptor writes to land, pulses
-``engine_start`` and raises ``merging``. On ``last_sent`` it pulses ``merge_done`` and returns to
-idle.
+``engine_start`` and raises ``merging``. On ``last_sent`` it returns to idle and pulses
+``merge_done`` from a register, one cycle later. Counted from the edge that accepts the last result
+beat (L), ``merge_done`` is high after edge L+1, ``ingest_tready`` can be high after edge L+2, and
+the first beat of the next batch is taken at edge L+3 at the earliest.
 
 Pipeline and latency
 ====================
@@ -229,8 +232,9 @@ on ``scan_mode`` and ``scan_en``, and each mode times one clock. The two clocks 
 together. Uncertainty is 25 ps for setup and 8 ps for hold, at the slow and fast corners, with 5%
 OCV.
 
-``clk`` enters at the south centre. The mux sits beside the pin and the tree root sits at the die
-centre.
+``clk`` enters on the south edge, 12.7 um west of the centre, because 262 pins precede it
+(place-04). The clock mux is the root of the tree and sits at the die centre. The tree is built
+with a skew bound of 25 ps and may copy clock gates to split their branches (cts-02).
 
 Reset
 =====
@@ -239,8 +243,9 @@ Reset
 ``tnm_reset_sync``, two of the kit's asynchronous set/reset flops (``DFFASRHQNx1_ASAP7_75t_L``). The
 internal ``reset_n`` falls as soon as ``rst_n`` falls, with or without a clock, and rises after the
 second rising edge of ``clk`` following the release of ``rst_n``. In ``shift``, ``scan_mode``
-bypasses the synchronizer and ``reset_n`` follows ``rst_n``. ``rst_n`` must stay low for at least 4
-``clk`` cycles.
+bypasses the synchronizer and ``reset_n`` follows ``rst_n``. The bypass is built from kit cells (an
+inverter and an AO22), because synthesis had otherwise folded ``rst_n`` into the clock gate enables
+behind ``reset_n``. ``rst_n`` must stay low for at least 4 ``clk`` cycles.
 
 Every other flop is a scan flop, which has no reset pin. It resets synchronously from ``reset_n`` or
 has no reset at all (data registers). ``reset_n`` also forces ``ingest_tready`` and
@@ -266,11 +271,11 @@ Clock gating
 
 Registers that load together (a row register, a store entry, a leaf slot, a tree node, a write port
 register) sit behind one ``tnm_clock_gate``, an ``ICGx1_ASAP7_75t_L`` whose test enable is
-``scan_en``. Its enable is the load condition, ORed with ``!reset_n`` when any register behind it
-has a reset value. Without that term a gate whose enable is 0 at reset would keep the reset edge
+``scan_en`` OR ``scan_mode``. Its enable is the load condition, ORed with ``!reset_n`` when any
+register behind it has a reset value. Without that term a gate whose enable is 0 at reset would keep the reset edge
 from its registers, and a count could leave reset unknown. A gated register has no enable of its
-own. Small control registers are not gated. In ``shift`` every gate is open because ``scan_en`` is
-high.
+own. Small control registers are not gated. Every gate is open whenever ``scan_mode`` is high,
+in shift and in capture alike.
 
 Scan
 ====
@@ -278,16 +283,17 @@ Scan
 Every flop except the two of the synchronizer is a scan flop. The chains are stitched in layout, so
 the RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. The 16 chains are stitched by
 location after the first global placement, from ``scan_in[i]`` to ``scan_out[i]``, and each chain's
-length is within 1% of the mean. At about 33,500 flops (2 engines) a chain holds about 2,090 flops,
-so 1% is about 21 flops and a load takes about 21 us at 100 MHz. The synchronizer is left out of the
+length is within 1% of the mean. Within each chain column the flops behind one clock gate stay
+together, which roughly halved the hold buffers (cts-02). The 16 chains hold 2,454 to 2,455
+flops (place-04), so a load takes about 25 us at 100 MHz. The synchronizer is left out of the
 chains, and no chain ends on its first stage. ``scan_en`` gets its own buffer tree.
 
 Sizes and margins
 =================
 
-Figures here are estimates for the plan. Figures that rest on the abstract SRAM models are marked
-so. The first synthesis and the first placement replace the cell and area estimates, and the
-measured values go into the run table.
+The figures here were estimates for the plan. Where a run has since measured one, the measured
+value is given with the run's name. Figures that rest on the abstract SRAM models are marked so and
+stay estimates.
 
 Period
 ------
@@ -317,6 +323,11 @@ compare and select, estimated in LVT at SS as follows.
 With derate and uncertainty that is 530 x 1.05 + 25 = 582 ps, about 130 ps inside the period. The
 estimate assumes that each engine's tree is placed as one cluster, which keeps the loop's wires
 short.
+
+At layout the worst setup slack at SS was +17.7 ps after placement (place-04). The routed layout
+showed no router violation, and sign-off's extracted timing passed setup and hold in both modes at
+every corner in the first whole sign-off run (run1). The slowest routed paths are the tree's node
+registers and the partitioner's CRC stage (route-01).
 
 The bank read path runs from the SRAM clock through 218 ps of clock to output (abstract model,
 estimate), 240 ps with the 10% macro derate, to the leaf buffers in the band below the banks. That
@@ -387,9 +398,26 @@ macros over the core, as sign-off does. The cell area is estimated at 0.21 um2 a
      - 90,400
      - 425 x 213
 
-The first line is the estimate the floorplan was drawn for (about 383 x 192 um). The planned 2
-engines give about 364 x 182 um. The frozen outline is set from the first synthesis's cell area at
-57% and 2:1, and is recorded in the README with the RTL freeze.
+The first line is the estimate the floorplan was drawn for (about 383 x 192 um). The first
+synthesis measured 18,323 um2 of cells at 2 engines (synth-02), and the scan flops and taps bring
+that to 21,494 um2 at the floorplan. With the macros that is 44,317 um2, or 77,750 um2 of core at
+57%.
+
+The core height is 84 um (the bank row) plus a multiple of 2.16 um, so that the bank row stands
+flush with the core top on the row, site and track grids. The nearest such height at or under 57%
+gives the frozen outline (place-04):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core
+     - 396.954 x 198.48 um (78,787 um2), 2:1
+   * - die
+     - 405.594 x 202.8 um (82,254 um2), 2:1
+   * - utilization
+     - 56.2% at the start, 57.5% after placement
 
 Bank row
 --------
@@ -397,17 +425,18 @@ Bank row
 The row holds 8 facing pairs. Each pair is two banks with their pin edges towards a 10 um channel,
 and the pairs abut back to back. The width is 16 x 16.72 + 8 x 10 = 347.5 um. A 2:1 core is at least
 that wide when its area is at least 347.5^2 / 2 = 60,380 um2, that is, for cells above
-0.57 x 60,380 - 22,823 = 11,600 um2. Every legal ``ENGINES`` is above that. At 2 engines the core is
-364 um wide, which leaves about 17 um for the two ends of the row.
+0.57 x 60,380 - 22,823 = 11,600 um2. Every legal ``ENGINES`` is above that. In the frozen outline
+the row is 347.7 um wide and leaves about 24.6 um of rows at each end (place-04). The banks of a
+back-to-back pair stand 74 nm apart. At 20 nm their M4 supply bars came 68 nm from the next bank's
+obstruction, where 72 nm is needed (route-02).
 
 Pins
 ----
 
 The block has 561 pins: 262 for ingest (256 data, 2 keep, user, last, valid, ready), 262 for result,
-5 for clock, reset and mode, and 32 for scan. All sit on the south edge. On a 383 um edge the pitch
-is 0.68 um, and on the 364 um edge of the 2-engine outline it is 0.65 um. With the pins alternating
-between M3 and M5, each layer has a pin every 1.30 um or more, at least 36 M3 tracks (36 nm) or 27
-M5 tracks (48 nm).
+5 for clock, reset and mode, and 32 for scan. All sit on the south edge, at a pitch of 0.707 um in
+the frozen outline (place-04). With the pins alternating between M3 and M5, each layer has a pin
+every 1.41 um, at least 39 M3 tracks (36 nm) or 29 M5 tracks (48 nm).
 
 Power grid pitch
 ----------------
@@ -416,8 +445,13 @@ VDD and VSS straps on M7 each repeat every 8 um, which is 125 tracks at the 64 n
 are offset by 4 um, and any bank (16.72 um wide) has both nets over it. Feed points sit on every
 fifth strap, 40 um apart in x, and 40 um apart in y along each strap. At most 30% of the tracks may
 go to the grid, which is 37 of every 125 M7 tracks for the two straps. Each strap may therefore take
-up to 18 tracks (about 1.1 um of width with its spacing). The widths are set from the IR runs. The
-M6 straps follow the same share limit.
+up to 18 tracks (about 1.1 um of width with its spacing). The M6 straps follow the same share
+limit.
+
+The grid as built gives each net a pair of 0.416 um M7 straps, 0.576 um apart, every 8 um, and an M6
+strap every 4.32 um. It takes 12.7% of the M6 tracks and 26.8% of the M7 tracks (route-04). Denser
+M6 straps (every 3.24 um) starved the signal routing (route-03). The IR drop of this grid has not
+yet been judged at sign-off.
 
 Staging store depth
 -------------------
@@ -521,11 +555,31 @@ Size and ``ENGINES``
      - 71,100
      - 136,700
 
-All are estimates. The first synthesis runs at the package default of 2 engines. ``ENGINES`` is then
-set to the value whose cell count comes nearest 80,000, and it must stay under about 110,000 cells,
-the most that sign-off takes on one level here. By the table that is 2 engines (71,300 cells). Three
-engines would be chosen only if the 2-engine synthesis came in under about 65,000 cells, because the
-3-engine count would then fall nearer 80,000. Four engines exceed the 110,000 cells. We plan 2.
+All are estimates, and they were low. The first synthesis of the same RTL measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Cells
+     - Flops
+     - Run
+   * - 2
+     - 104,520
+     - 39,279
+     - synth-02
+   * - 3
+     - 144,858
+     - 59,251
+     - synth-03
+   * - 4
+     - 184,906
+     - 78,953
+     - synth-04
+
+The write scheduler came to about 32,000 cells and each 8-partition engine to about 27,000.
+``ENGINES`` had to stay under about 110,000 synthesized cells, the most that sign-off takes on this
+machine, and only 2 engines do. ``ENGINES`` = 2 is set.
 
 Throughput and merge time
 -------------------------
@@ -591,8 +645,8 @@ row and come back south through an engine to the result pins.
             ingest 0..255, ctrl   clk, reset, scan   result ctrl, 255..0
 
 * The 16 banks stand in one row along the north edge. In each pair the left bank is mirrored, so
-  both pin fields face a 10 um channel that holds the two banks' input registers. Pairs abut back to
-  back.
+  both pin fields face a 10 um channel that holds the two banks' input registers. Pairs stand back to
+  back, 74 nm apart.
 * Each engine sits in the band below the banks it owns. At 3 engines the bands are 5, 5 and 6 banks
   wide.
 * The descriptor SRAM sits at the centre of the engine band, equally far from every engine.
@@ -600,12 +654,11 @@ row and come back south through an engine to the result pins.
 * The staging store and the write ports sit at the south centre. The two write buses run north and
   then along the bottom of the bank row to every channel.
 * The result unit sits in the south-east under its pins. The far engine's rows reach it in one cycle,
-  over up to about 300 um of wire. No pipeline register is planned
-  there. If placement shows that path failing, a register stage goes on both ``row_valid`` and
-  ``row_ready``, and the survivor FIFO grows by its round trip.
-* The SRAMs need 50 ps of hold at every pin (abstract model, estimate). Each bank is clocked ahead of
-  its input registers, from a tap of the register tree, in place of about five delay buffers on
-  each of the 2,250 SRAM inputs.
+  over up to about 300 um of wire, with no pipeline register. The placed and routed layouts meet
+  timing on that path.
+* The SRAMs need 50 ps of hold at every pin (abstract model, estimate). Each SRAM clock pin has its
+  own buffer, taken from an earlier net of the tree, so each bank is clocked ahead of its input
+  registers (cts-03). This replaces about five delay buffers on each of the 2,250 SRAM inputs.
 
 The pin order and layers are given in Sialkota-TNM integration notes, section Pins.
 
@@ -658,9 +711,15 @@ constraints derate the macros by 10%, twice the cells' margin, for that reason.
 The kit's behavioural model ORs a write into the old word. Simulation uses the project's own models
 (``tb/models/``), in which a write replaces the word.
 
-Not yet measured
-================
+Not yet judged
+==============
 
-Every throughput, timing, area, IR and scan figure above is a target until its run is recorded.
-The bench figures, the first synthesis's cell count, the placed hold at the SRAM pins, the routed
-timing and the IR drop go into the run table as they are measured.
+The cell count, outline, placed and routed timing, scan chains and grid share are now measured
+and named by their runs above. The following are not yet judged at sign-off:
+
+* the static IR drop of the grid as built, at the workload's activity,
+* the reset crossings with the scan-mode bypass built from kit cells, which no whole sign-off run
+  has seen yet,
+* the clock, electrical and DRC checks of a whole sign-off run that completes.
+
+Every SRAM figure (timing, hold and power) stays an estimate while the macro models are abstract.
