@@ -152,10 +152,11 @@ sign-off run (run1).
        and 4
      - +test=workload at ``ENGINES`` = 2
 
-The review also checked and found sound: the macro sizes and pin layout, the 561 pins at about
-0.68 um on the south edge (0.707 um in the frozen outline, place-04), the three port budgets, the tree's one-cycle loop (about 580 ps with
-derate and uncertainty), the SRAM read path, the write broadcast across the die, the worst-case
-ingest of 1.0 rows a cycle, the descriptor fields and the M1 rail drop at a 40 um feed pitch.
+The review also checked and found sound: the macro sizes and pin layout, the 561 pins at about 0.68
+um on the south edge (0.707 um in the frozen outline, place-04), the three port budgets, the tree's
+one-cycle loop (about 580 ps with derate and uncertainty), the SRAM read path, the write broadcast
+across the die, the worst-case ingest of 1.0 rows a cycle, the descriptor fields and the M1 rail
+drop at a 40 um feed pitch.
 
 Since the review, the tree's loop and the SRAM read path have met timing in layout. Placement left
 +17.7 ps of setup slack at SS (place-04), and sign-off's extracted timing passed setup and hold in

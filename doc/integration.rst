@@ -64,9 +64,10 @@ Clock and reset
 ===============
 
 ``clk`` enters at the south centre (position 262, 12.7 um west of the centre line) and runs to the
-clock mux at the block's centre, which is the root of the tree. The port budgets are taken from the mean clock arrival at the
-port registers, so the top balances its clock to the block's clock pin with the latency in the
-block's Liberty views. ``scan_clk`` is used only in shift and is asynchronous to ``clk``.
+clock mux at the block's centre, which is the root of the tree. The port budgets are taken from the
+mean clock arrival at the port registers, so the top balances its clock to the block's clock pin
+with the latency in the block's Liberty views. ``scan_clk`` is used only in shift and is
+asynchronous to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +87,9 @@ block's Liberty views. ``scan_clk`` is used only in shift and is asynchronous to
 
 ``rst_n`` is asserted asynchronously and must stay low for at least 4 ``clk`` cycles. It must also
 reset the ingest source and the result sink. With ``scan_mode`` high the reset synchronizer is
-bypassed and every clock gate in the block is open. A reset drops the batch in flight and can stop the
-result stream without ``result_tlast``, so a sink that is not reset would join the cut batch to the
-next one. While the block is in reset, ``ingest_tready`` and ``result_tvalid`` are low.
+bypassed and every clock gate in the block is open. A reset drops the batch in flight and can stop
+the result stream without ``result_tlast``, so a sink that is not reset would join the cut batch to
+the next one. While the block is in reset, ``ingest_tready`` and ``result_tvalid`` are low.
 
 Host batch size
 ===============

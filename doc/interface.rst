@@ -278,9 +278,9 @@ released just after edge R+1. ``ingest_tready`` may be high from the cycle after
 earliest beat that can be accepted is therefore taken at edge R+2. Both stream neighbours reset with
 ``rst_n``, so a beat held by the source through the reset is offered again as a new transfer.
 
-With ``scan_mode`` high the synchronizer is bypassed and the internal reset follows ``rst_n``, so the
-first beat after release can be taken at the first rising edge of ``scan_clk``. Every clock gate is open in scan
-mode.
+With ``scan_mode`` high the synchronizer is bypassed and the internal reset follows ``rst_n``, so
+the first beat after release can be taken at the first rising edge of ``scan_clk``. Every clock gate
+is open in scan mode.
 
 Outcomes where requests meet
 ============================

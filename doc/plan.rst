@@ -272,10 +272,10 @@ Clock gating
 Registers that load together (a row register, a store entry, a leaf slot, a tree node, a write port
 register) sit behind one ``tnm_clock_gate``, an ``ICGx1_ASAP7_75t_L`` whose test enable is
 ``scan_en`` OR ``scan_mode``. Its enable is the load condition, ORed with ``!reset_n`` when any
-register behind it has a reset value. Without that term a gate whose enable is 0 at reset would keep the reset edge
-from its registers, and a count could leave reset unknown. A gated register has no enable of its
-own. Small control registers are not gated. Every gate is open whenever ``scan_mode`` is high,
-in shift and in capture alike.
+register behind it has a reset value. Without that term a gate whose enable is 0 at reset would keep
+the reset edge from its registers, and a count could leave reset unknown. A gated register has no
+enable of its own. Small control registers are not gated. Every gate is open whenever ``scan_mode``
+is high, in shift and in capture alike.
 
 Scan
 ====
