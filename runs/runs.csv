@@ -17,3 +17,4 @@ route-04,2026-12-22,route,2,132818,24309,11.5,0,9.1,0,0,M7 pairs and M6 per net 
 route-05,2026-12-22,route,2,,,-5.8,-5.8,,0,0,hold cells on scan inputs; scan_en tree slew margin 25%; setup margin 20 ps; flow report
 route-06,2026-12-22,route,2,137236,24647,-7.0,-21.7,,0,0,setup margin 35 ps; sign-off slack passes in both modes and all corners; 13 pins 6 ps over the slew limit
 route-07,2026-12-22,route,2,,,-17.7,-35.9,,0,0,setup margin 20 ps and 10% slew margin; 4 leaf clock gate enables fail in the flow report
+route-08,2026-12-22,route,2,132659,24297,25.3,0,6.7,0,0,clock mux kept one cell through the tree; flow report with extracted parasitics
