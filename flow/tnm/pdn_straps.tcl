@@ -102,22 +102,38 @@ puts "M6 straps: [expr {[llength $straps] / 3}] straps in $pieces_drawn pieces"
 
 # FEED POINTS
 # Every fifth M7 pair of each net is fed, every 40 um along it, standing for the chip above. A feed
-# point covers both straps of its pair, and the fed pairs are centred on the die.
+# point covers both straps of its pair, and the fed pairs are centred on the die. Straps stop at the
+# keep-outs of the banks, so a point that falls in such a gap moves to the nearest end of its strap.
+proc on_strap { boxes x y } {
+  set best {}
+  foreach box $boxes {
+    lassign $box bx by0 by1
+    if { $bx != $x } {
+      continue
+    }
+    set clamped [expr {min(max($y, $by0), $by1)}]
+    if { $best == {} || abs($clamped - $y) < abs($best - $y) } {
+      set best $clamped
+    }
+  }
+  return $best
+}
+
 set feed_file [file join $::env(RESULTS_DIR) feed_points.toml]
 set stream [open $feed_file w]
 puts $stream "\[power\]"
 foreach net_name {VDD VSS} {
-  set xs {}
+  set boxes {}
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if { [$box isVia] || [[$box getTechLayer] getName] != "M7" } {
         continue
       }
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend boxes [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
     }
   }
   set pairs {}
-  foreach x [lsort -integer -unique $xs] {
+  foreach x [lsort -integer -unique [lmap box $boxes { lindex $box 0 }]] {
     if { [llength $pairs] > 0 && $x - [lindex $pairs end end] < round($m7_pitch / 4.0 * $dbu) } {
       lset pairs end [concat [lindex $pairs end] $x]
     } else {
@@ -129,11 +145,12 @@ foreach net_name {VDD VSS} {
   for {set index $first_fed} {$index < [llength $pairs]} {incr index $feed_every} {
     for {set y [expr {$core_y0 + $feed_pitch_y / 2.0}]} {$y < $core_y1} {set y [expr {$y + $feed_pitch_y}]} {
       foreach x [lindex $pairs $index] {
-        lappend points [format {["M7", %.3f, %.3f]} [expr {$x / double($dbu)}] $y]
+        set y_on [on_strap $boxes $x [expr {round($y * $dbu)}]]
+        lappend points [format {["M7", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y_on / double($dbu)}]]
       }
     }
   }
-  puts $stream "sources.$net_name = \[[join $points {, }]\]"
+  puts $stream "sources.$net_name = \[[join [lsort -unique $points] {, }]\]"
 }
 close $stream
 puts "Feed points written to $feed_file"
