@@ -18,14 +18,14 @@ check that reported is below::
 
 Worst slack from the timing reports, with extracted parasitics and 5% derates:
 
-=====  ======  =========  =========
+=====  ======  ==========  =========
 Mode   Corner  Setup (ps)  Hold (ps)
-=====  ======  =========  =========
-func   SS      +6.4       +11.3
-func   TT      +128.1     +10.8
-func   FF      +170.4     +5.7
-shift  SS      +6430.9    +11.3
-=====  ======  =========  =========
+=====  ======  ==========  =========
+func   SS      +6.4        +11.3
+func   TT      +128.1      +10.8
+func   FF      +170.4      +5.7
+shift  SS      +6430.9     +11.3
+=====  ======  ==========  =========
 
 Causes and fixes
 ----------------
@@ -44,4 +44,14 @@ signoff-02: the remaining checks on a clean build
 
 A clean checkout was built from synthesis to GDS with the kit-cell bypass, and the checks that
 signoff-01 left open or never reached were run on it (``--only crossings,ir,power,electrical,
-clocks,sdc,constrained,exceptions,drc,goals -j 2``). Its verdict lines are in the README.
+clocks,sdc,constrained,exceptions,drc,goals -j 2``). That build predates the fix that keeps the
+clock mux one cell (route-08), so its clock network is not the final one::
+
+   PASS  crossings (its pending row was no longer needed), power
+   OPEN  electrical   slew/func/SS: 31 pins over; worst clkgate_enable26844/A 0.5056 ns (at most 0.32)
+   OPEN  ir           drop/VDD: 6.7811 % (at most 3), 47.5 mV at sram_clock_buffer_15 (264.816, 167.13)
+                      drop/VSS: 5.6836 % (at most 3), 39.8 mV at sram_clock_buffer_12 (221.292, 164.7)
+
+The IR miss is real. The drop peaks at the SRAM clock buffers that stand in the bank channels, far
+from the feed points on the M7 straps and where the M1 rails stop at the macros. The next grid run
+adds straps or feed points over the channels and is judged by the IR check alone before a whole run.
