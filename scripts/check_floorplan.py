@@ -8,7 +8,7 @@ import sys
 
 BANK = "fakeram_256x128"
 DESCRIPTOR = "fakeram7_256x32"
-BUFFERS = re.compile(r"^(BUF|HB|INV)")
+BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 
 
 # LEF AND DEF READING
