@@ -21,3 +21,4 @@ route-08,2026-12-22,route,2,132659,24297,25.3,0,6.7,0,0,clock mux kept one cell 
 signoff-01,2026-12-22,signoff,2,137236,24647,6.4,0,5.7,0,,whole run on route-06 (both modes; SS TT FF); killed out of memory after 64 min; crossings ir electrical open; clocks sdc constrained exceptions drc not reached
 ci-02,2026-12-22,route,2,,,17.1,0,8.6,0,0,clean checkout at c2aee32 through the flow's checks; flow report; floorplan and scan checks pass
 ir-01,2026-12-22,signoff,2,,,,,,,,IR at the workload (100.1 mW): worst 47.5 mV VDD and 39.8 mV VSS at SRAM clock buffers in the bank channels; 99% of pins under 19 mV
+route-09,2026-12-22,route,2,134462,24562,17.3,0,4.8,0,0,M2 rails beside M1; IR estimate worst 23 mV (45 before) at the same power; placement WNS +26.3 ps
