@@ -1,0 +1,94 @@
+clocks: insertion delay and skew of clk on the frozen layout
+============================================================
+
+The sign-off timing run measures clk at the flops only. We report the tree ourselves with
+scripts/clock_report.tcl, which also covers the 17 SRAM clock pins (16 fakeram_256x128 banks and the
+descriptor store's fakeram7_256x32) and the 937 clock gates, and splits the flops by top-level unit.
+It reads the routed DEF, its SPEF and the functional constraints in one OpenROAD session for each
+corner, with propagated clocks and the constraints' case analysis (scan_mode and scan_en low). The
+SRAMs read their single view at both corners. ASAP7 has one set of extraction rules, so the fast
+corner reads the same SPEF::
+
+   make -f Makefile -f scripts/clock_report.mk clock-report \
+     DEF=build/frozen/run1/tnm.def SPEF=build/signoff/run1/parasitics/SS.spef
+
+Every arrival is given early and late. Skew, SRAM lead and port offsets are taken on the midpoint of
+the two, which is the arrival that the port budgets count from. An SRAM's lead is the mean midpoint of
+the registers that start paths into its inputs, less its own.
+
+Results
+-------
+
+==============================  ===========================  ===========================
+Figure (ps)                     SS                           FF
+==============================  ===========================  ===========================
+Registers, earliest             429.9 / 444.9 / 463.6        239.4 / 253.4 / 271.4
+Registers, latest               501.0 / 521.3 / 540.2        279.1 / 294.9 / 315.4
+Register skew, midpoint         36.0 (39.2 latest)           33.3 (36.3 latest)
+SRAM clock pins, latest         421.6 to 451.0               238.6 to 270.4
+SRAM lead                       62.3 to 87.3                 22.4 to 48.6
+Clock gates, latest             306.1 / 457.1 / 502.1        175.9 / 259.0 / 288.9
+Port registers, largest offset  11.8                         13.0
+==============================  ===========================  ===========================
+
+Triples are min, mean and max. Lines from the SS report::
+
+   INSERTION DELAY FROM PORT clk (ps)    earliest                  latest
+   sinks                          pins       min    mean     max       min    mean     max
+   registers                     39280     429.9   444.9   463.6     501.0   521.3   540.2
+     u_ingest                     1351     431.4   439.5   446.1     509.8   516.4   522.4
+     u_partitioner                 588     431.9   441.9   449.2     506.5   518.1   524.7
+     u_write_scheduler           10546     429.9   445.4   458.4     501.0   521.8   537.4
+     g_bank[*]                    2208     438.4   445.5   459.1     513.2   521.5   531.0
+     u_descriptor_store             33     435.5   439.3   445.4     511.0   514.9   528.0
+     g_engine[*]                 23488     431.2   444.9   463.6     507.1   521.5   540.2
+     u_result                     1049     432.0   445.0   452.6     508.1   521.5   529.3
+     u_batch_control                15     436.1   436.8   441.1     509.4   510.2   515.6
+     u_reset_sync                    2     442.0   442.1   442.1     515.5   515.6   515.6
+   SRAM clock pins                  17     363.7   376.7   391.6     421.6   435.7   451.0
+   clock gates                     937     261.6   390.5   428.8     306.1   457.1   502.1
+
+   midpoint arrival                36.0
+   midpoint mean                  483.1
+
+   macro                                  early    late registers    mean    lead
+   g_bank[0].u_bank.u_sram.u_macro        387.6   448.8       138   480.5    62.3
+   g_bank[5].u_bank.u_sram.u_macro        363.7   421.6       138   479.9    87.3
+   u_descriptor_store.u_sram.u_macro      364.3   427.1        27   477.5    81.8
+
+   registers                      pins     min     max largest
+   all port registers              527   -11.8    +7.9    11.8
+
+* The register figures agree with the sign-off run of the same layout to 0.1 ps (midpoint 465.5 to
+  501.5 ps at SS, mean 483.1, and 259.3 to 292.6 ps at FF, mean 274.1).
+* Every SRAM is clocked ahead of its own input registers at both corners. The smallest lead is
+  g_bank[14] at FF (22.4 ps). Hold into the SRAMs is still judged by sign-off, since the lead leaves
+  out the data paths and the derates.
+* At SS the clock gates arrive on average 64 ps before the register mean (latest arrival), and the
+  earliest gate 215 ps before it.
+* The port registers are the 263 that the ingest inputs reach, the 7 that result_tready reaches and
+  the 263 that drive result_* and ingest_tready (527 in all). They stay within 13 ps of the mean, and
+  sign-off allows 5% of the period or 30 ps.
+
+A run takes about 3 minutes a corner with 4 threads and 4.7 GB. Most of it goes to the SPEF and to the
+mean arrival that the constraints compute.
+
+Failures and open points
+------------------------
+
+The script exits 1 when an input cannot be read, when the SPEF leaves a loaded net of the layout
+without parasitics, or when clk reaches no register. ``make clock-report-break`` runs it on a DEF
+that does not exist and passes only if it fails::
+
+   Error: cannot read CLOCK_DEF /work/main/build/clocks/missing.def
+
+By hand, a SPEF with every 50th net left out stopped it with "leaves 2796 loaded nets ... without
+parasitics", and constraints that put clk on scan_clk, which the clock mux holds off, with "clk
+reaches no register".
+
+* The typical corner was not run.
+* The default inputs (build/flow/final/tnm.def with the flow's 6_final.spef) were not tried, because
+  the flow was writing a new layout during this work.
+* Sign-off reads the sequential Liberty with the clock gates' "when" conditions removed. We read the
+  kit's files as they are, and the arrivals came out the same.
+* The Makefile does not include scripts/clock_report.mk yet, hence the second -f above.
