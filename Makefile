@@ -7,6 +7,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tnm/base
 -include tools/tools.mk
 -include tools/simulation.mk
 -include scripts/scan_shift.mk
+-include scripts/clock_report.mk
 
 SYNTH_DIR ?= build/synth
 NETLIST ?= $(SYNTH_DIR)/tnm.v
@@ -143,3 +144,4 @@ signoff: gds
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory scan-shift DEF=$(FLOW_WORK)/final/tnm.def
 	signoff run signoff/tnm.toml -j 4
+	$(MAKE) --no-print-directory clock-report DEF=$(FLOW_WORK)/final/tnm.def SPEF=build/signoff/tnm/parasitics/SS.spef
