@@ -123,12 +123,11 @@ ci-flow: gds
 	$(PYTHON) scripts/check_gds_layers.py $(FLOW_WORK)/final/tnm.gds
 	signoff run signoff/tnm.toml --early $(FLOW_RESULTS)/3_place.odb.def --out $(CI_OUT)/early
 
-# The routed netlist is proved equal to the synthesized one by sign-off's equiv check, and that one
-# equal to the RTL by make equivalence, because a direct proof of the routed netlist against the RTL
-# did not finish within its budget.
+# The routed netlist is proved through the synthesized one (equivalence-layout), and sign-off's equiv
+# check repeats the second step, because a direct proof against the RTL ends without an answer.
 ci-layout: ci-flow
 	signoff run signoff/tnm.toml --only placement,macros,grid,routing,equiv -j $(SIGNOFF_CORES) --out $(CI_OUT)/layout
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence-layout
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory scan-shift DEF=$(FLOW_WORK)/final/tnm.def
 
