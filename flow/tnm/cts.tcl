@@ -7,6 +7,24 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25
 
+# Once scan_en is constant again, setup repair would size this tree down as untimed, so its buffers
+# are kept as they are.
+proc scan_enable_tree { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [[$inst getMaster] getType] == "CORE"
+         && [$inst findITerm Y] != "NULL" && [llength [$inst getITerms]] <= 4 } {
+      lappend cells [$inst getName]
+      lappend cells {*}[scan_enable_tree [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $cells
+}
+set scan_enable_cells [scan_enable_tree [[$block findBTerm scan_en] getNet]]
+set_dont_touch [get_cells $scan_enable_cells]
+puts "Scan enable tree: [llength $scan_enable_cells] buffers kept"
+
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival, which the constraints find once the tree stands.
 set ::clock_tree_built 1
