@@ -22,3 +22,5 @@ signoff-01,2026-12-22,signoff,2,137236,24647,6.4,0,5.7,0,,whole run on route-06 
 ci-02,2026-12-22,route,2,,,17.1,0,8.6,0,0,clean checkout at c2aee32 through the flow's checks; flow report; floorplan and scan checks pass
 ir-01,2026-12-22,signoff,2,,,,,,,,IR at the workload (100.1 mW): worst 47.5 mV VDD and 39.8 mV VSS at SRAM clock buffers in the bank channels; 99% of pins under 19 mV
 route-09,2026-12-22,route,2,134462,24562,17.3,0,4.8,0,0,M2 rails beside M1; IR estimate worst 23 mV (45 before) at the same power; placement WNS +26.3 ps
+route-10,2026-12-22,route,2,134785,24619,27.2,0,6.3,0,0,scan_en tree dont_touch; sign-off slack passes (+27.3 setup +6.8 hold); 30 scan_en pins still over the slew limit (483 ps)
+route-11,2026-12-22,route,2,,,33.4,0,,0,0,scan_en tree also bounded to 100 um wires before it is kept

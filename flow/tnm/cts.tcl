@@ -3,9 +3,10 @@ set block [ord::get_db_block]
 # SCAN ENABLE TREE
 # Clock gates that the tree builder copied hang on the scan_en tree. Repairs leave a net alone while
 # case analysis holds it, so the constant is lifted for one repair and comes back with the constraints.
-# The margin covers the routed wires, which the later repairs no longer see on this tree.
+# The margin and the wire length bound cover the routed wires, which the later repairs no longer see on
+# this tree; sign-off read a branch of 230 um at 483 ps where the flow estimated half that.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 25
+repair_design -slew_margin 25 -max_wire_length 100
 
 # Once scan_en is constant again, setup repair would size this tree down as untimed, so its buffers
 # are kept as they are.
