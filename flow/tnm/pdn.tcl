@@ -26,10 +26,12 @@ foreach net {VDD VSS} first {0 1} {
 
 add_pdn_connect -grid core -layers {M1 M2}
 # Stock V6 cuts stand 34 nm apart where the rules ask for 45, so every stack gets a wider cut pitch.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# At 78 nm a five-cut stack drew 336 nm M5 pads, seven times M5's 48 nm, which the M5 width rule
+# forbids (29,385 markers in signoff-03); at 80 nm the pads are 344, 264 and 104 nm.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.080
 
 # MACRO GRIDS
 # The SRAM supply pins are M4 bars across the macro, reached from the M7 straps above.
 define_pdn_grid -name sram -macro -cells [list $bank_master $descriptor_master] -voltage_domains CORE \
   -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout]
-add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.080

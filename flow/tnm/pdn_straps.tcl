@@ -24,6 +24,16 @@ proc off_grid { y origin step } {
   return [expr {abs($steps - round($steps)) * $step}]
 }
 
+proc over_banks { y w_half macros macro_keepout } {
+  foreach macro $macros {
+    lassign $macro x0 y0 x1 y1 bank
+    if { $bank && $y + $w_half >= $y0 - $macro_keepout && $y - $w_half <= $y1 + $macro_keepout } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # MACRO EXTENTS
 set macros {}
 foreach inst [$block getInsts] {
@@ -52,15 +62,24 @@ for {set y [on_track [expr {$core_y0 + 1.0}] $m6_origin $m6_step]} {$y + $half <
     continue
   }
   set row [expr {round(($y - $core_y0) / $row_height)}]
-  if { abs($core_y0 + $row * $row_height - $y) > 0.027 || ($row % 2 == 0 ? "VSS" : "VDD") != $want } {
+  if { ($row % 2 == 0 ? "VSS" : "VDD") != $want } {
     continue
   }
+  set rail_off [expr {abs($core_y0 + $row * $row_height - $y)}]
   set bar_offset [expr {$want == "VSS" ? 0.048 : 0.432}]
+  # The widest strap that clears the other net's stacks here: the wide one within 27 nm of its own
+  # rail, the narrow one within 67 nm. Over a bank either keeps within 120 nm of its own bar, so that
+  # it meets that bar's via stacks and clears the other net's.
+  set width [expr {$rail_off <= 0.027 ? $m6_width : ($rail_off <= $m6_narrow_rail ? $m6_narrow_width : 0)}]
+  if { $width == 0 } {
+    continue
+  }
+  set w_half [expr {$width / 2.0}]
   set cuts {}
   set misses_bank 0
   foreach macro $macros {
     lassign $macro x0 y0 x1 y1 bank
-    if { $y + $half < $y0 - $macro_keepout || $y - $half > $y1 + $macro_keepout } {
+    if { $y + $w_half < $y0 - $macro_keepout || $y - $w_half > $y1 + $macro_keepout } {
       continue
     }
     if { $y < $y0 + 0.5 || $y > $y1 - 0.5 || [off_grid $y [expr {$y0 + $bar_offset}] 0.768] > 0.12 } {
@@ -71,14 +90,19 @@ for {set y [on_track [expr {$core_y0 + 1.0}] $m6_origin $m6_step]} {$y + $half <
   if { $misses_bank } {
     continue
   }
-  lappend straps $want $y $cuts
+  # Away from the banks only the wide strap is drawn.
+  if { $width != $m6_width && [llength $cuts] == 0 && ![over_banks $y $w_half $macros $macro_keepout] } {
+    continue
+  }
+  lappend straps $want $y $cuts $width
   set last $y
   set want [expr {$want == "VSS" ? "VDD" : "VSS"}]
 }
 
 # DRAW
 set pieces_drawn 0
-foreach {net_name y cuts} $straps {
+foreach {net_name y cuts width} $straps {
+  set half [expr {$width / 2.0}]
   set wire [lindex [[$block findNet $net_name] getSWires] 0]
   set pieces [list [list $core_x0 $core_x1]]
   foreach cut $cuts {
@@ -98,7 +122,7 @@ foreach {net_name y cuts} $straps {
     incr pieces_drawn
   }
 }
-puts "M6 straps: [expr {[llength $straps] / 3}] straps in $pieces_drawn pieces"
+puts "M6 straps: [expr {[llength $straps] / 4}] straps in $pieces_drawn pieces"
 
 # FEED POINTS
 # Every fifth M7 pair of each net is fed, every 40 um along it, standing for the chip above. A feed

@@ -20,6 +20,8 @@ set m7_twin_tracks 9               ;# the two straps of a net, centre to centre
 set m7_net_tracks 62               ;# VSS pair east of the VDD pair
 set m6_width 0.288
 set m6_pitch 4.32                  ;# per net, about 16 rows
+set m6_narrow_width 0.208          ;# over the bank row, where the wide strap rarely fits
+set m6_narrow_rail 0.067            ;# largest rail offset of the narrow strap
 set feed_every 5                   ;# fed M7 pairs of each net
 set feed_pitch_y 40.0
 
