@@ -1,5 +1,7 @@
 include = ["signoff/tnm.limits.toml", "signoff/tnm.power.toml"]
 design = "design.json"
+# The timing audit of the 524 ports had not ended after 60 minutes at patience 3 (signoff-03).
+patience = 10
 
 # A run may judge a saved copy of the layout: -D layout=FOLDER.
 [vars]

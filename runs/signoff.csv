@@ -1,0 +1,24 @@
+name,figure,value
+tnm,bench_all_survive_batch_rows_per_cycle,0.9722
+tnm,bench_all_survive_drain_rows_per_cycle,1
+tnm,bench_all_survive_ingest_rows_per_cycle,2
+tnm,bench_all_survive_merge_cycles,2165
+tnm,bench_burst_drain_rows_per_cycle,1
+tnm,bench_cycles,9072
+tnm,bench_drain_rows_per_cycle,1
+tnm,bench_groups32_drain_rows_per_cycle,1
+tnm,bench_groups32_ingest_rows_per_cycle,2
+tnm,bench_ingest_rows_per_cycle,2
+tnm,bench_one_run_drain_rows_per_cycle,1
+tnm,bench_one_run_ingest_rows_per_cycle,2
+tnm,bench_small_n_drain_rows_per_cycle,1
+tnm,bench_worst_ingest_rows_per_cycle,1.3617
+tnm,cell_area_um2,24584.3
+tnm,core_area_um2,78775.5
+tnm,die_area_um2,82254.5
+tnm,hold_slack_ns,0.007044
+tnm,period_ns,0.714
+tnm,power_mw,151.414
+tnm,setup_slack_ns,0.035304
+tnm,synth_cells,104083
+tnm,wire_length_um,1.40517e+06
