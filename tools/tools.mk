@@ -21,7 +21,7 @@ SYNTH_DIR ?= $(abspath build/synth)
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := tools/synthesis.tcl tools/eqcheck/tnm.yaml constraints/tnm_func.sdc design.json $(SYNTH_SOURCES)
 
-.PHONY: synth synth-engines equivalence equivalence-layout equivalence-layout-direct
+.PHONY: synth synth-engines eco-synth eco-edits equivalence equivalence-layout equivalence-layout-direct
 .PHONY: equivalence-layout-inputs equivalence-layout-break
 
 synth: $(SYNTH_DIR)/tnm.v
@@ -125,5 +125,48 @@ equivalence-layout-break:
 	fi
 	awk '/suspect:/ { print } /points that differ/ { print substr($$0, 1, 300); found = 1 } END { exit !found }' \
 	  $(LAYOUT_BROKEN_DIR)/routed.txt
+
+# RELEASE 1.1 ECO
+# The patched copy is synthesized inside its own folder, where the script finds its inputs.
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SRC)/design.json
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && $(GATESYN) tools/synthesis.tcl $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synthesis.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synthesis.log; exit 1; }
+	grep -h -E 'FLOW-040|SLVT share' $(ECO_SYNTH_DIR)/synthesis.log
+
+# ECO EDITS
+# The checker pairs registers by name and proves the patched 1.0 netlist against the new one. Each
+# round adds the pins it found to differ to the list that the edits copy, until the proof passes.
+# Its random search finds a few differences at a time, so several rounds are normal.
+ECO_POINTS_DIR = $(ECO_DIR)/points
+ECO_ROUNDS ?= 12
+ECO_LEF = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+ECO_POINTS_LIST = python3 -c 'import json, sys; \
+	print("\n".join(item["golden"] for item in json.load(open(sys.argv[1]))["comparison"]["differences"]))'
+
+eco-edits: $(ECO_DIR)/edits.tcl
+
+$(ECO_DIR)/edits.tcl: $(SYNTH_DIR)/tnm.v $(FLOW_RESULTS)/6_final.v $(ECO_NETLIST) scripts/eco_patch.py tools/eqcheck/tnm_eco_points.yaml
+	rm -rf $(ECO_POINTS_DIR) $@
+	mkdir -p $(ECO_POINTS_DIR)/inputs
+	$(WITHOUT_SCAN_OUT) $(ECO_NETLIST) > $(ECO_POINTS_DIR)/inputs/new.v
+	sed "s|LIBERTY|$(EQUIVALENCE_LIBERTY_LIST)|" tools/eqcheck/tnm_eco_points.yaml > $(ECO_POINTS_DIR)/inputs/points.yaml
+	touch $(ECO_POINTS_DIR)/points.txt
+	cd "$$(realpath $(ECO_POINTS_DIR))" && for round in $$(seq $(ECO_ROUNDS)); do \
+	  python3 $(ROOT)/scripts/eco_patch.py --old $(SYNTH_DIR)/tnm.v --new $(ECO_NETLIST) --lef $(ECO_LEF) \
+	    --routed $(FLOW_RESULTS)/6_final.v \
+	    --points points.txt --edits edits.tcl --patched patched.v --report patch.txt || exit 1; \
+	  $(WITHOUT_SCAN_OUT) patched.v > inputs/patched.v; \
+	  $(EQCHECK) --config inputs/points.yaml > round$$round.txt 2>&1; status=$$?; \
+	  echo "round $$round: $$(grep -h Verdict round$$round.txt || tail -1 round$$round.txt)"; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 1 ] || exit $$status; \
+	  $(ECO_POINTS_LIST) points.json >> points.txt || exit 1; \
+	  [ $$round -lt $(ECO_ROUNDS) ] || { echo "the edits still differ after $(ECO_ROUNDS) rounds"; exit 1; }; \
+	done
+	cp $(ECO_POINTS_DIR)/edits.tcl $(ECO_POINTS_DIR)/patch.txt $(ECO_DIR)/
 
 .DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
