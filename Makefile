@@ -4,6 +4,15 @@ FLOW_WORK := $(BUILD)/flow
 PLATFORM_COPY := $(BUILD)/platform/asap7_m7
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tnm/base
 
+# The release 1.1 ECO works on a patched copy of the sources (see RELEASE 1.1 ECO).
+ECO_NAME := eco1
+ECO_DIR := $(BUILD)/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests constraints tools design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/tnm.v
+
 -include tools/tools.mk
 -include tools/simulation.mk
 -include scripts/scan_shift.mk
@@ -140,53 +149,135 @@ picture:
 	  LAYOUT_IMAGE=$(LAYOUT_FULL) openroad -exit -no_init flow/tnm/picture.tcl
 	convert $(LAYOUT_FULL) -resize 900x -colors 64 doc/layout.png
 
+# RELEASE 1.1 ECO
+# The 1.0 sources stay as they are. make applies the patches in eco/ to a copy of them in the build
+# folder, which is synthesized with the same script (tools/). Sign-off reads the copy through a
+# design description whose paths start at the project's root.
+.PHONY: eco-sources
+
+eco-sources: $(ECO_DIR)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+$(ECO_DIR)/design.json: $(ECO_SRC)/design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $< build/$(ECO_NAME)/src > $@
+
+# The ECO starts from the final 1.0 database. Its output takes the flow's own fill, report and GDS
+# steps, as 1.0 did, and then stands under fixed names in build/eco1/final.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tnm/$(ECO_NAME)
+ECO_FLOW = $(FLOW) -f $(ROOT)/flow/tnm/functional_eco.mk FLOW_VARIANT=$(ECO_NAME) \
+	FUNCTIONAL_ECO_EDITS=$(ECO_DIR)/edits.tcl FUNCTIONAL_ECO_PREFIX=$(ECO_NAME)
+ECO_FINAL = $(ECO_DIR)/final
+
+.PHONY: eco-route eco-gds
+
+eco-route: gds $(ECO_DIR)/edits.tcl
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/tnm/$(ECO_NAME) $(FLOW_WORK)/reports/asap7/tnm/$(ECO_NAME)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_FLOW) do-functional_eco
+
+eco-gds: eco-route
+	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/tnm.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/tnm.gds
+
 # CONTINUOUS INTEGRATION
 # Every step stops the run on a failure. Sign-off exits 0 on PASS, OPEN and PARTIAL, so an item that
-# signoff/pending lists does not stop it.
+# signoff/pending lists does not stop it. From release 1.1 on the product is the ECO's layout, so the
+# layout checks judge it. Each step prints its time.
 CI_OUT := build/ci
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tnm/base
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
+, := ,
+TIMED = start=$$(date +%s); $(1); status=$$?; echo "CI step $(2): $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-.PHONY: ci ci-function ci-flow ci-layout feed-points signoff release
+.PHONY: ci ci-function ci-function-1.0 ci-flow ci-layout ci-eco-checks feed-points signoff signoff-1.0 release
+.PHONY: eco-signoff-layout eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
 
-# The function checks need no layout, so they run beside the flow: 8 cores for the flow and 6 for
-# them. The flow's own make is kept serial.
-FUNCTION_CORES ?= 6
+# The function checks need no layout, so they run beside the flow.
+FUNCTION_CORES ?= 4
 
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-function ci-function-1.0 ci-layout
 
-ci-function:
-	$(PYTHON) -m pytest -q model
-	signoff run signoff/tnm.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out $(CI_OUT)/function
+# The patched model, bench, coverage and mutants
+ci-function: eco-sources
+	@$(call TIMED,cd $(ECO_SRC) && $(PYTHON) -m pytest -q model,model tests of 1.1)
+	@$(call TIMED,signoff run signoff/tnm_eco1.toml --only lock$(,)design$(,)bench$(,)coverage$(,)mutants -j $(FUNCTION_CORES) --out $(CI_OUT)/function,function checks of 1.1)
 
-ci-flow: gds
-	$(FLOW) 2_floorplan.odb.def 3_place.odb.def
-	$(MAKE) --no-print-directory check-floorplan
-	$(PYTHON) scripts/check_flow.py --logs $(FLOW_LOGS)
-	$(PYTHON) scripts/check_gds_layers.py $(FLOW_WORK)/final/tnm.gds
-	$(MAKE) --no-print-directory gds-layers-check-break
-	signoff run signoff/tnm.toml --early $(FLOW_RESULTS)/3_place.odb.def --out $(CI_OUT)/early
+# The unpatched bench still passes on the 1.0 RTL.
+ci-function-1.0:
+	@$(call TIMED,$(PYTHON) -m pytest -q model,model tests of 1.0)
+	@$(call TIMED,signoff run signoff/tnm.toml --only design$(,)bench -j 2 --out $(CI_OUT)/function-1.0,bench of 1.0)
 
-# The routed netlist is proved through the synthesized one (equivalence-layout), and sign-off's equiv
-# check repeats the second step, because a direct proof against the RTL ends without an answer.
+ci-flow:
+	@$(call TIMED,$(MAKE) --no-print-directory gds,1.0 flow)
+	@$(call TIMED,$(FLOW) 2_floorplan.odb.def 3_place.odb.def && $(PYTHON) scripts/check_flow.py --logs $(FLOW_LOGS),1.0 flow settings)
+	@$(call TIMED,$(MAKE) --no-print-directory eco-gds,ECO to GDS)
+	@$(call TIMED,signoff run signoff/tnm_eco1.toml --early $(ECO_FINAL)/tnm.def --out $(CI_OUT)/early,early checks)
+
+# The ECO's layout checks run side by side within the 15 cores: sign-off's layout checks and its proof
+# of the ECO's netlist (6), the two-step proof against the RTL (4), and the simulations, floorplan and
+# GDS checks and views (1 to 4 each, most of them short).
 ci-layout: ci-flow
-	signoff run signoff/tnm.toml --only placement,macros,grid,routing,equiv -j $(SIGNOFF_CORES) --out $(CI_OUT)/layout
-	$(MAKE) --no-print-directory equivalence-layout
-	$(MAKE) --no-print-directory reset-check
-	$(MAKE) --no-print-directory scan-shift DEF=$(FLOW_WORK)/final/tnm.def
-	$(MAKE) --no-print-directory views views-check-break
+	$(MAKE) --no-print-directory -j 6 ci-eco-checks
+
+ci-eco-checks: eco-signoff-layout eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
+
+eco-signoff-layout:
+	@$(call TIMED,signoff run signoff/tnm_eco1.toml --only placement$(,)macros$(,)grid$(,)routing$(,)equiv$(,)frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/layout,sign-off layout checks and proof)
+
+# The routed netlist is proved through the synthesized one, and sign-off's equiv check repeats the
+# second step, because a direct proof against the RTL ends without an answer.
+ECO_SOURCES = $(shell test -f $(ECO_DIR)/design.json && $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
+
+eco-equivalence: eco-sources
+	@$(call TIMED,$(MAKE) --no-print-directory equivalence-layout SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_SOURCES)" \
+	  LAYOUT_NETLIST=$(ECO_RESULTS)/6_final.v EQUIVALENCE_LAYOUT_DIR=$(ECO_DIR)/equivalence,two-step proof)
+
+eco-reset-check:
+	@$(call TIMED,$(MAKE) --no-print-directory reset-check-layout reset-check-layout-break RESET_LAYOUT_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  RESET_LAYOUT_DIR=$(ECO_DIR)/reset_check,reset check on the layout)
+
+eco-scan-shift:
+	@$(call TIMED,$(MAKE) --no-print-directory scan-shift DEF=$(ECO_FINAL)/tnm.def SCAN_SHIFT_DIR=$(ECO_DIR)/scan,scan shift)
+
+eco-views:
+	@$(call TIMED,$(MAKE) --no-print-directory views views-check-break VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(ECO_FINAL)/tnm.gds VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/views/work,views)
+
+eco-floorplan:
+	@$(call TIMED,$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_FINAL)/tnm.def \
+	  && $(PYTHON) scripts/check_gds_layers.py $(ECO_FINAL)/tnm.gds \
+	  && $(MAKE) --no-print-directory gds-layers-check-break,floorplan and GDS layer checks)
 
 # SIGN-OFF
-# The feed points follow the grid: write them again after a change of the grid script.
+# The feed points follow the grid, which the ECO leaves as it is: write them again after a change of
+# the grid script.
 feed-points: gds
 	$(PYTHON) scripts/feed_points.py --def $(FLOW_WORK)/final/tnm.def --out signoff/tnm.power.toml
 
-# SIGNOFF_FLAGS adds options to the whole run. release is the same run with the release bars, under
-# which sign-off also holds the figures to runs/signoff.csv (so it cannot write that record itself).
+# signoff rebuilds 1.0, applies the ECO and judges release 1.1 with the project's own checks on the
+# ECO's layout. signoff-1.0 is the 1.0 run. SIGNOFF_FLAGS adds options to the whole run. release is
+# the same run with the release bars, under which sign-off also holds the figures to runs/signoff.csv
+# (so it cannot write that record itself).
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: eco-gds
+	$(MAKE) --no-print-directory eco-floorplan eco-reset-check eco-scan-shift
+	signoff run signoff/tnm_eco1.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory clock-report DEF=$(ECO_FINAL)/tnm.def SPEF=build/signoff/tnm-eco1/parasitics/SS.spef
+
+signoff-1.0: gds
 	$(FLOW) 2_floorplan.odb.def 3_place.odb.def
 	$(MAKE) --no-print-directory check-floorplan
 	$(PYTHON) scripts/check_gds_layers.py $(FLOW_WORK)/final/tnm.gds
