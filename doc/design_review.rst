@@ -163,3 +163,66 @@ Since the review, the tree's loop and the SRAM read path have met timing in layo
 +17.7 ps of setup slack at SS (place-04), and sign-off's extracted timing passed setup and hold in
 both modes at every corner in signoff-03. The IR drop at the workload (R14 and the grid) missed the
 3% limit there (3.74% on VDD, 3.92% on VSS) and is open.
+
+Release 1.1 change
+==================
+
+The change of release 1.1 (N = 0 keeps every row, Sialkota-TNM plan, section Release 1.1 change)
+was reviewed against the requirements, the change and the changed plan before the patch was
+written. The review worked each case below through the plan and reported the four findings in the
+table. The runs named are those of the patched bench (Sialkota-TNM interface gives the outcomes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 28 18 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Existing runs
+   * - C1
+     - serious
+     - N = 0 and one run of 16 groups of 256 rows, one group a partition. Each group goes to one
+       bank, which writes a row a cycle, so the 64-row staging store fills and admission falls to a
+       beat every other cycle. A cycle model of the store gave 1.32 rows a cycle (1.45 at 200 rows,
+       1.94 at 128, 2.00 at 64 or fewer), and the whole batch 0.79 rows a cycle with every row
+       surviving, against the 1.00 that the plan gave.
+     - No design change. The rate follows from the store and the bank write, not from N, and the
+       ECO adds no register. The plan (Throughput and merge time) and the interface (Differences
+       from release 1.0) now state the lower rate for long groups as an estimate.
+     - +test=no_limit_batches checks the ingest back-pressure of runs of 150 to 170 rows of one
+       group. No run measures the rate at 256 rows a group, so the figures stay estimates.
+     - +test=no_limit_batches
+   * - C2
+     - minor
+     - A host writes N = 128 in the low byte. The field is bits 6:0, so 1.1 reads N = 0 and returns
+       every row, where 1.0 returned one.
+     - The interface's configuration beat now says that bit 7 is ignored and that 128 gives N = 0.
+       Saturating on the whole byte would change the field's width, which the interface fixes.
+     - +test=no_limit and +test=no_limit_batches (fields 0x80, 0xC1 and 0x85), +test=limits
+     - +test=no_limit, +test=no_limit_batches
+   * - C3
+     - minor
+     - The plan's opening paragraph and step 6 of Data flow still said that every group is cut to N
+       rows, so read alone N = 0 would give an empty result.
+     - Both now say that N = 0 keeps every row.
+     - +test=no_limit (groups of 65, 128, 200 and 256 rows at N = 0)
+     - +test=no_limit
+   * - C4
+     - minor
+     - Release 1.1 change referred to a section on the ECO's size that the plan did not have, so the
+       cells that the ECO touches were never derived.
+     - Added: Sialkota-TNM plan, section ECO size, with the goals of the ECO's configuration.
+     - The ECO's run records and the goals check of the ECO's configuration
+     - eco1-02
+
+Cases found sound: groups of 65, 128, 200 and 256 rows in one partition at N = 0 (the term N = 0
+keeps every row while ``kept`` holds at 1); a group over several runs and over both rows of one beat;
+the 7-bit count, which stops at N and never wraps (the 256-row group also runs at N = 64 in
++test=no_limit); N going 0, 1, 0 on consecutive batches (N is copied at the close); reset in
+mid-drain at N = 0; a 257th row and a 17th run at N = 0 (dropped with overflow as before); an empty
+batch at N = 0; equal keys at N = 0 (ties in ingest order); N of 65 to 127 (still 64). The survivor
+FIFO's depth assumes N of 1 or more; at N = 0 and 3 or 4 engines the merge is port-bound, which the
+plan now says.

@@ -5,7 +5,8 @@ Sialkota-TNM interface
 The block has two AXI4-Stream ports on one clock, an ingest stream that carries rows and in-band
 configuration, and a result stream that carries the surviving rows. It has no register interface.
 Everything a host sets travels as a configuration beat on the ingest stream. The design behind the
-ports is described in Sialkota-TNM plan.
+ports is described in Sialkota-TNM plan. This document describes release 1.1. Section
+Differences from release 1.0 lists what release 1.0 does otherwise.
 
 Ports
 =====
@@ -184,7 +185,8 @@ Any accepted ingest beat with ``ingest_tuser`` = 1 is a configuration beat, what
      - Meaning
    * - 6:0
      - N
-     - rows kept per group. 0 is taken as 1, and 65 to 127 as 64.
+     - rows kept per group. 0 keeps every row, and 65 to 127 are taken as 64. Bit 7 is ignored, so
+       a host that writes 128 in the low byte gets N = 0.
    * - 8
      - start
      - 1 opens a new batch after the close
@@ -246,8 +248,8 @@ the beat taken after edge L and signals the end of the merge after edge L+1, and
 may be high from the cycle after edge L+2. The earliest beat of the new batch, if the closing beat
 opened one, is therefore taken at edge L+3.
 
-The result of a batch holds, for every group, its first min(N, rows) rows in key order, where
-dropped rows never count. Rows with equal group and key leave in ingest order (the earlier run
+The result of a batch holds, for every group, its first min(N, rows) rows in key order, or all its
+rows when N is 0, where dropped rows never count. Rows with equal group and key leave in ingest order (the earlier run
 first, and stream order within one run).
 
 Result beats
@@ -336,7 +338,7 @@ Outcomes where requests meet
      - One beat with ``tkeep`` 00, ``result_tlast`` = 1, and ``result_tuser`` = 1 only if orphan rows
        flagged the batch.
    * - N out of range
-     - 0 is taken as 1, and 65 to 127 as 64.
+     - 65 to 127 are taken as 64. N = 0 is no truncation, not an error.
    * - the same group in two batches
      - Treated as two groups. Truncation starts again in every batch.
    * - write and engine read on one bank
@@ -455,3 +457,15 @@ cases, and three groups is the limit. A group of 256 rows in runs of 8 spans 32 
 its partition alone. A batch whose last beat reports overflow can be sent again with another seed,
 which hashes the groups by a different function and splits a crowded partition. Batches whose group
 ids are picked to hash evenly under the seed can fill all 4,096 rows.
+
+Differences from release 1.0
+============================
+
+Release 1.0 takes an N field of 0 as 1, so a batch configured with N = 0 keeps the first row of
+each group. Release 1.1 keeps every row of such a batch, in the order given in Batches. A group of
+more than 64 rows can therefore be returned whole only from release 1.1 on. N = 1 to 127, overflow,
+orphan rows, reset, the ports and their timing budgets are the same in both releases.
+
+With N = 0 every row survives, so the merge of a batch takes survivors / 2 cycles (Sialkota-TNM
+plan, section Throughput and merge time), and long groups in one run lower the ingest rate, as they
+do in release 1.0.

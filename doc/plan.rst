@@ -6,7 +6,8 @@ Sialkota-TNM merges partial top-N lists for one HBM3 channel of the query accele
 on a 256-bit AXI4-Stream as sorted runs, two rows a beat. A seeded CRC-32C of each row's group picks
 one of 16 partitions, and the write scheduler stores the row in that partition's bank. When a batch
 closes, the merge engines read every partition's runs back through a 16-leaf loser tree, keep the
-first N rows of each group and send the survivors out on a second 256-bit stream. The block runs on
+first N rows of each group (every row when N is 0) and send the survivors out on a second 256-bit
+stream. The block runs on
 one clock at 1.40 GHz and is hardened flat on the seven-layer ASAP7 stack (M1 to M7). The chip
 places it 16 times.
 
@@ -30,8 +31,8 @@ single-port and hold one batch.
    descriptor SRAM at address {partition, run}.
 #. A configuration beat closes the batch. The scheduler drains the store, writes the last
    descriptors and hands the batch to the batch control, which starts the engines.
-#. Each engine merges the partitions it owns, one after another, truncates each group to N rows and
-   offers the survivors to the result unit through its survivor FIFO.
+#. Each engine merges the partitions it owns, one after another, truncates each group to N rows
+   (N = 0 keeps them all) and offers the survivors to the result unit through its survivor FIFO.
 #. The result unit packs up to two rows a beat and ends the batch with exactly one beat that has
    ``result_tlast`` set and carries the overflow flag in ``result_tuser``. Ingest then resumes.
 
@@ -43,7 +44,7 @@ Ingest (``tnm_ingest``)
 
 The port register and the 4-entry skid queue let ``ingest_tready`` come from a register. It is high
 while the queue can take every beat that may still arrive. The unit decodes configuration beats
-(N clamped to 1 to 64, start, seed), tracks runs (a ``tlast`` beat or a configuration beat ends the
+(N, start, seed; an N of 65 to 127 is taken as 64, and 0 passes as 0), tracks runs (a ``tlast`` beat or a configuration beat ends the
 run) and whether a batch is open. Data beats with no batch open are accepted and dropped, and a
 dropped row sets the orphan flag, which the next opening configuration beat carries as
 ``beat_orphan``. After a closing configuration beat, ``ingest_tready`` is held low until
@@ -138,7 +139,10 @@ Group truncation and survivor FIFO
 
 ``tnm_group_truncate`` compares each row's group with the previous one and passes the first N rows
 of every group. N comes from the merge side (``merge_n``, copied at the close) and the state is
-cleared on ``start``. Survivors then enter ``tnm_survivor_fifo``, whose depth is
+cleared on ``start``. With N = 0 it passes every row. The row count ``kept`` (7 bits) is loaded
+with 1 by the first row of a group and counts on only while it is below N. It therefore stops at N,
+at most 64, and holds at 1 when N is 0, so a group of up to 256 rows needs no wider count. A row is
+passed when it starts a group, when ``kept`` is below N, or when N is 0. Survivors then enter ``tnm_survivor_fifo``, whose depth is
 ``tnm_pkg::survivor_depth(ENGINES)`` (see Survivor FIFO depth). ``done`` is high when tree,
 truncation and FIFO are empty, low from ``start`` until then, and high after reset.
 
@@ -347,6 +351,65 @@ length is within 1% of the mean. Within each chain column the flops behind one c
 together, which roughly halved the hold buffers (cts-02). The 16 chains hold 2,454 to 2,455
 flops (place-04), so a load takes about 25 us at 100 MHz. The synchronizer is left out of the
 chains, and no chain ends on its first stage. ``scan_en`` gets its own buffer tree.
+
+Release 1.1 change
+==================
+
+Release 1.0 took an N of 0 as 1. From release 1.1 on, N = 0 means no truncation: the batch's result
+holds every row of every group that the batch did not drop, in the same order as for any other N
+(key order within a group, ties in ingest order). Hosts use it for plain sorted merges, which 1.0
+could not give for a group of more than 64 rows. N = 1 to 64, N = 65 to 127 (taken as 64), overflow,
+orphan rows and reset behave as in 1.0.
+
+Two units change: the configuration decode of the ingest unit, which passes 0 where it gave 1, and
+the group truncation of every engine (see Group truncation and survivor FIFO). No register is added
+or removed. The change is made as an ECO on the routed 1.0 database, and its size is derived in ECO
+size below.
+
+ECO size
+--------
+
+The patched RTL is synthesized with the 1.0 script. Synthesis restructures the whole netlist, so a
+structural comparison with the 1.0 netlist marks a third of the register pins as different. The
+pins whose function changed are found by proof instead: the 1.0 netlist, with the edits made so far,
+is proved register by register against the new one, and every pin found to differ joins the edits,
+until the proof passes (``make eco-edits``). It passes after seven rounds, with 22 register and clock
+gate pins:
+
+- the N bit 0 of the four skid queue entries of the ingest unit (``stored[1]``)
+- in each engine's survivor FIFO, the write pointer, the two counts, ``space``, ``row_valid`` and
+  the enables of its two clock gates, which all follow ``out_valid`` and so the new ``keep``
+
+The count ``kept`` keeps its next state, as intended. The tree builder's copies of the two FIFO clock
+gates follow their originals, which makes 43 pins in the layout. The cones of these pins are copied
+from the new netlist back to registers, ports and macros, because reusing 1.0 gates deeper down
+tied the new paths to loaded 1.0 nets and missed setup by 130 ps (eco1-01). That gives 288 cells,
+and 43 cells of the old cones drive nothing afterwards. Setup repair of the copied gates, which
+come at the smallest drive, adds buffers and larger cells, about two for each copied cell.
+
+The goals of the ECO's sign-off configuration follow from these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_added``
+     - at most 1,200
+     - 288 copied cells and about 600 from repair, with a third in reserve
+   * - ``cells_removed``
+     - at most 60
+     - the 43 dead cells, with a reserve for hold and repair buffers on the old cones
+   * - ``cells_moved``
+     - 0
+     - no start cell moves; new cells go where fillers were
+   * - ``nets_rerouted``
+     - at most 3,000
+     - every net of a new or changed cell (about 1,800)
+
+Fillers are left out of these figures by sign-off. The ECO removes those near the new logic and
+places fillers again in what is left free.
 
 Sizes and margins
 =================
@@ -582,7 +645,10 @@ than the port's two rows a cycle and need only the 2 entries.
 
 Pointers and count add under 20 flops an engine. The cell estimate allows 1.5 cells a data flop for
 the flop and its share of the read multiplexer. Bursts that average two survivors a cycle or more
-are port-bound whatever the depth.
+are port-bound whatever the depth. The depth assumes an N of 1 to 64. With N = 0 no truncated tail
+drains the FIFO, so at 3 and 4 engines it fills within about 64 cycles and the trees stall, and the
+merge is port-bound at survivors / 2, as Throughput and merge time gives. At 2 engines nothing
+changes.
 
 Size and ``ENGINES``
 --------------------
@@ -683,6 +749,15 @@ The rates are rows a cycle against the channel's 2. With every row surviving, th
 descriptor writes, the 4-cycle wait, the first descriptor reads and the tree fill), which the table
 leaves out. The figures that the testbench measures are defined in Sialkota-TNM interface, section
 Throughput figures.
+
+Long groups in one run set the ingest rate, whatever N is. A group's rows in a run all go to one
+bank, which writes one a cycle, so a group of more than about 64 rows a run fills the staging store
+and admission falls to a beat every other cycle until it drains. A cycle model of the store (review
+C1) gave 2.00 rows a cycle up to 64 rows a group and run, 1.94 at 128, 1.45 at 200 and 1.32 at 256.
+These figures are estimates; the bench measures 8 and 32 rows a group. In 1.0 such groups kept at
+most 64 rows, so the merge was short and the batch rate stayed near 1.00. With N = 0 every row
+survives, and a batch of 16 groups of 256 rows, one a partition in one run, takes about
+3,170 + 2,048 cycles, 0.79 rows a cycle.
 
 Batch size for random groups
 ----------------------------
