@@ -1,16 +1,19 @@
 diff --git a/design.json b/design.json
-index 093a9b2..c886f8b 100644
+index 093a9b2..395ebc7 100644
 --- a/design.json
 +++ b/design.json
-@@ -68,7 +68,10 @@
+@@ -63,12 +63,12 @@
+       "+test=reset",
+       "+test=batches",
+       "+test=overflow",
+-      "+test=limits",
+       "+test=one_run",
        "+test=all_survive",
        "+test=groups32",
        "+test=seeds",
 -      "+test=cases"
 +      "+test=cases",
-+      "+test=no_limit",
-+      "+test=no_limit_batches",
-+      "+test=no_limit_reset"
++      "+test=no_limit"
      ]
    },
    "spec": "doc/plan.rst",
@@ -141,7 +144,7 @@ index b7dfdc0..b57ec76 100644
  
          batch.rows = sorted(survivors, key=lambda row: row.group)
 diff --git a/tb/tnm_tb.sv b/tb/tnm_tb.sv
-index 35a6668..114e187 100644
+index 35a6668..f74cae6 100644
 --- a/tb/tnm_tb.sv
 +++ b/tb/tnm_tb.sv
 @@ -63,6 +63,7 @@ module tnm_tb;
@@ -174,7 +177,7 @@ index 35a6668..114e187 100644
      expect_that(!model.finished[4].overflow && model.finished[4].partition_rows[crowded] == 32, "empty runs must not count");
      expect_that(model.finished[5].survivors == 0 && !model.finished[5].overflow, "the empty batch has no rows");
      expect_that(!model.finished[7].overflow, "empty beats with no batch open are no orphans");
-@@ -1140,6 +1147,263 @@ module tnm_tb;
+@@ -1140,6 +1147,269 @@ module tnm_tb;
      expect_that(!model.finished[1].overflow && model.finished[1].survivors == 300, "the second seed must split the groups");
    endtask
  
@@ -211,6 +214,12 @@ index 35a6668..114e187 100644
 +
 +  // Whole groups of 65 to 256 rows in one partition at N 0, an empty batch at N 0, and N fields that must
 +  // still clamp to 64, with bit 7 of the N byte set on some of them.
++  // A test that shares a run starts from a drained block, with its batches counted from 0.
++  task automatic next_test();
++    wait_drained();
++    model.finished.delete();
++  endtask
++
 +  task automatic test_no_limit();
 +    tnm_tb_stimulus stimulus;
 +    tnm_tb_batch batch;
@@ -438,7 +447,7 @@ index 35a6668..114e187 100644
    // CASE FILES
    logic [263:0] case_beats [0:8191];
    logic [127:0] case_rows [0:8191];
-@@ -1166,9 +1430,9 @@ module tnm_tb;
+@@ -1166,9 +1436,9 @@ module tnm_tb;
        foreach (case_batches[index]) begin
          case_batches[index] = '1;
        end
@@ -451,7 +460,7 @@ index 35a6668..114e187 100644
        beats = 0;
        while (beats < $size(case_beats) && case_beats[beats][263:260] == 4'h0) begin
          beats++;
-@@ -1230,6 +1494,7 @@ module tnm_tb;
+@@ -1230,6 +1500,7 @@ module tnm_tb;
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period));
      void'($value$plusargs("cycles=%d", cycle_limit));
@@ -459,13 +468,20 @@ index 35a6668..114e187 100644
      void'($urandom(seed));
      model = new();
      check_hash();
-@@ -1257,6 +1522,9 @@ module tnm_tb;
+@@ -1257,6 +1528,16 @@ module tnm_tb;
        "groups32": test_groups32();
        "cases": test_cases();
        "seeds": test_seeds();
-+      "no_limit": test_no_limit();
-+      "no_limit_batches": test_no_limit_batches();
-+      "no_limit_reset": test_no_limit_reset();
++      // The bench has at most twelve runs, so the N = 0 tests share one run with the limits.
++      "no_limit": begin
++        test_limits();
++        next_test();
++        test_no_limit();
++        next_test();
++        test_no_limit_batches();
++        next_test();
++        test_no_limit_reset();
++      end
        default: fail($sformatf("unknown test %s", test));
      endcase
  
