@@ -35,3 +35,5 @@ route-14,2026-12-22,route,2,133328,24757,18.7,0,7.1,0,0,HEAD layout: route-13 pl
 signoff-04,2026-12-23,signoff,2,133311,24449,32.2,0,7.0,0,0,whole run on route-14 (198 min): SIGNOFF PASS with 28 checks; IR 2.28%/2.53%; DRC clean in 173 of 861 windows; timing audit passed
 power-01,2026-12-23,signoff,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,sign-off power check alone on route-14: 146.2 mW at SS and 159.6 mW at FF (149.5 at TT in signoff-04); SRAMs 115.4 mW at each corner
 release-01,2026-12-23,signoff,2,133311,24449,32.2,0,7.0,0,0,make release on a clean clone of cc3b765 (185 min of sign-off): SIGNOFF PASS with the release bars; route-14 rebuilt byte for byte; every figure equals signoff-04
+eco1-01,2026-12-23,eco,2,not kept,not kept,-481.5,not kept,7.1,not kept,0,functional ECO trials on route-14: reuse of 1.0 gates missed setup (-481.5 to -129.3 ps); repair's legalization moved 6013 start cells; see eco1-01.rst
+eco1-02,2026-12-23,eco,2,not kept,not kept,9.7,0,7.1,not kept,0,release 1.1 ECO at 72afab5: 288 copied cells; 958 new cells; 43 removed; 0 start cells moved; fill-step repair of 35 slews; goals cells_added and nets_rerouted missed
