@@ -1,14 +1,36 @@
-========================
-Sialkota-TNM release 1.0
-========================
+=====================
+Sialkota-TNM releases
+=====================
+
+Release 1.1
+===========
+
+Release 1.1 changes one outcome. A configuration beat with N = 0 keeps every row of the batch, in the
+order of any other N, where release 1.0 kept one row a group (Sialkota-TNM interface, section
+Differences from release 1.0). Everything else is as in 1.0.
+
+It is made as an ECO on the routed 1.0 database. The RTL, model and testbench changes are patches in
+``eco/`` that make applies to a copy of the 1.0 sources, which is synthesized with the same script.
+The ECO copies the cones of the 22 register and clock gate pins whose function changed (43 in the
+layout) from the new netlist, removes 43 cells that then drive nothing, places the new cells where
+fillers were without moving any start cell, and routes the touched nets incrementally (run eco1-02:
+958 new cells, 0 router violations, flow setup +9.7 ps and hold +7.1 ps after the fill step).
+
+**Release 1.1 is not signed off yet.** Its whole sign-off run and its release run on a clean clone
+have not been made, and two goals on the ECO's size are missed (``signoff/pending``). This section
+will name the commit of its release run.
+
+Release 1.0
+===========
 
 Release 1.0 is the full-size Sialkota-TNM with two merge engines (``ENGINES`` = 2), hardened flat on
-ASAP7 cut to M1 to M7, at 1.40 GHz (SS, 0.63 V, 100 C). It is tagged ``v1.0`` at commit cc3b765,
-the commit that the release run built. **It is signed off: the release run ended SIGNOFF PASS with
+ASAP7 cut to M1 to M7, at 1.40 GHz (SS, 0.63 V, 100 C). It is commit cc3b765, the commit that the
+release run built. The repository carries no tags, so a release is checked out by its commit
+(``git checkout cc3b765``). **It is signed off: the release run ended SIGNOFF PASS with
 sign-off's release bars.**
 
 The release run
-===============
+---------------
 
 The run is release-01 (``runs/release-01.rst``). A clean clone of commit cc3b765, with an empty build
 folder, ran ``make release`` once on this machine (15 cores, 47 GB), from 00:34 UTC on 2026-12-23:
@@ -33,14 +55,14 @@ folder, so ``lock`` was not applicable there. In the working copy ``signoff lock
 locked files are missing or changed``), and the locked limits file is committed unchanged.
 
 The layout
-==========
+----------
 
 The release run rebuilt route-14. Its routed DEF and synthesized netlist are the same, byte for
 byte, as those that signoff-04 judged, and its GDS is the same once the dates in its records are
 zeroed (``scripts/gds_digest.py``; the two digests are ``c257983e3c96ed8880655bdffe4f0a53``).
 
 Figures
-=======
+-------
 
 Every figure below is the release run's; each equals the figure of signoff-04 that the README
 gives.
@@ -71,7 +93,7 @@ The insertion figures are sign-off's mean register arrivals, and the power at SS
 power-01 (146.2 and 159.6 mW).
 
 Open rows of signoff/pending
-============================
+----------------------------
 
 One row, the project's own, which sign-off does not read:
 
@@ -81,7 +103,7 @@ One row, the project's own, which sign-off does not read:
    netlist (``make equivalence-layout``), and sign-off's ``equiv`` check passed in the release run.
 
 What was not run
-================
+----------------
 
 * DRC judged 173 of the die's 861 windows; the other windows were not judged.
 * The antenna check had nothing to judge, since ASAP7 has no antenna rules, and ``frozen``,
@@ -95,7 +117,7 @@ What was not run
 * Sign-off's ``lock`` check had no lock to compare in the clean clone (see The release run).
 
 Deliverables
-============
+------------
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``: the GDS,
 the LEF abstract, Liberty and SPEF at SS, TT and FF, the routed netlist with and without supplies,
