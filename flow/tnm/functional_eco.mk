@@ -9,6 +9,9 @@ export FUNCTIONAL_ECO_FILL_CELLS = $(FILL_CELLS)
 export FUNCTIONAL_ECO_SETUP_MARGIN = 10
 export FUNCTIONAL_ECO_HOLD_MARGIN = 0
 
+# Rounds of repair at most; each ends with a route and an extraction.
+export FUNCTIONAL_ECO_ROUNDS = 8
+
 .PHONY: do-functional_eco
 do-functional_eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)

@@ -426,8 +426,39 @@ proc clear_fillers_near { cells radius } {
 set dbu [$block getDbUnitsPerMicron]
 clear_fillers_near $new_cells [expr {2 * $dbu}]
 
-# Rounds of repair go on until one changes nothing.
-for { set repair_round 1 } { $repair_round <= 5 } { incr repair_round } {
+# Misses are counted as the fill step's repair counts them: failing setup and hold endpoints at each
+# corner, and slew and capacitance misses by pin. While none is left, that step passes the database
+# through unchanged.
+proc misses { } {
+  set counts {}
+  foreach corner [lmap scene [sta::corners] { $scene name }] {
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set failing 0
+      foreach path $paths {
+        if { [get_property $path slack] < 0 } {
+          incr failing
+        }
+      }
+      dict set counts "$check $corner" $failing
+    }
+  }
+  dict set counts "max slew" [sta::max_slew_violation_count]
+  dict set counts "max capacitance" [sta::max_capacitance_violation_count]
+  return $counts
+}
+
+# Rounds of repair go on until none is missed, or until a round changes nothing. Each round ends with
+# a route and a new extraction, so the last count is taken on the routed wires.
+# Hold repair runs only when a hold endpoint fails: at any margin, it also pads about a thousand 1.0
+# endpoints that meet hold narrowly, and its buffers, placed wherever the fixed cells leave room,
+# gave 1.0 nets long wires and slew misses.
+set misses_left [misses]
+for { set repair_round 1 } { $repair_round <= $::env(FUNCTIONAL_ECO_ROUNDS) } { incr repair_round } {
+  if { [tcl::mathop::+ {*}[dict values $misses_left]] == 0 && [worst_slack -max] >= $::env(FUNCTIONAL_ECO_SETUP_MARGIN) } {
+    break
+  }
   set pin_lists {}
   foreach net [$block getNets] {
     if { ![$net isSpecial] } {
@@ -454,8 +485,10 @@ for { set repair_round 1 } { $repair_round <= 5 } { incr repair_round } {
   moved_start_cells "repair_design"
   repair_timing -setup -setup_margin $::env(FUNCTIONAL_ECO_SETUP_MARGIN)
   moved_start_cells "setup repair"
-  repair_timing -hold -hold_margin $::env(FUNCTIONAL_ECO_HOLD_MARGIN) -setup_margin $::env(FUNCTIONAL_ECO_SETUP_MARGIN)
-  moved_start_cells "hold repair"
+  if { [worst_slack -min] < 0 } {
+    repair_timing -hold -hold_margin $::env(FUNCTIONAL_ECO_HOLD_MARGIN) -setup_margin $::env(FUNCTIONAL_ECO_SETUP_MARGIN)
+    moved_start_cells "hold repair"
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -488,6 +521,8 @@ for { set repair_round 1 } { $repair_round <= 5 } { incr repair_round } {
   route_nets $changed $moved_pins
   moved_start_cells "repair round $repair_round"
   read_parasitics
+  set misses_left [misses]
+  puts "ECO: after repair round $repair_round: $misses_left"
 }
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
@@ -512,6 +547,9 @@ puts $stream "Nets routed again: [dict size $rerouted]"
 puts $stream "Router violations left: $drc_count"
 puts $stream "Worst setup slack (ps): [format %.1f $worst_setup]"
 puts $stream "Worst hold slack (ps): [format %.1f $worst_hold]"
+dict for {check count} $misses_left {
+  puts $stream "Left for the fill step, $check: $count"
+}
 puts $stream "Runtime: [expr {[clock seconds] - $start}] s"
 puts $stream ""
 foreach item $removed {
