@@ -201,7 +201,7 @@ SIGNOFF_CORES ?= 6
 TIMED = start=$$(date +%s); $(1); status=$$?; echo "CI step $(2): $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 .PHONY: ci ci-function ci-function-1.0 ci-flow ci-layout ci-eco-checks feed-points signoff signoff-1.0 release
-.PHONY: eco-signoff-layout eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
+.PHONY: eco-signoff-layout eco-early eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
 
 # The function checks need no layout, so they run beside the flow.
 FUNCTION_CORES ?= 4
@@ -223,15 +223,18 @@ ci-flow:
 	@$(call TIMED,$(MAKE) --no-print-directory gds,1.0 flow)
 	@$(call TIMED,$(FLOW) 2_floorplan.odb.def 3_place.odb.def && $(PYTHON) scripts/check_flow.py --logs $(FLOW_LOGS),1.0 flow settings)
 	@$(call TIMED,$(MAKE) --no-print-directory eco-gds,ECO to GDS)
-	@$(call TIMED,signoff run signoff/tnm_eco1.toml --early $(ECO_FINAL)/tnm.def --out $(CI_OUT)/early,early checks)
 
 # The ECO's layout checks run side by side within the 15 cores: sign-off's layout checks and its proof
-# of the ECO's netlist (6), the two-step proof against the RTL (4), and the simulations, floorplan and
-# GDS checks and views (1 to 4 each, most of them short).
+# of the ECO's netlist (6), its early checks of the constraints and taps (2), the two-step proof
+# against the RTL (4), and the simulations, floorplan and GDS checks and views (1 to 4 each, most of
+# them short). Sign-off's routing check is the longest of them.
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory -j 6 ci-eco-checks
+	$(MAKE) --no-print-directory -j 7 ci-eco-checks
 
-ci-eco-checks: eco-signoff-layout eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
+ci-eco-checks: eco-signoff-layout eco-early eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
+
+eco-early:
+	@$(call TIMED,signoff run signoff/tnm_eco1.toml --early $(ECO_FINAL)/tnm.def -j 2 --out $(CI_OUT)/early,early checks)
 
 eco-signoff-layout:
 	@$(call TIMED,signoff run signoff/tnm_eco1.toml --only placement$(,)macros$(,)grid$(,)routing$(,)equiv$(,)frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/layout,sign-off layout checks and proof)
@@ -255,8 +258,10 @@ eco-views:
 	@$(call TIMED,$(MAKE) --no-print-directory views views-check-break VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
 	  VIEWS_GDS=$(ECO_FINAL)/tnm.gds VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/views/work,views)
 
+# The floorplan check compares the layout with the 1.0 floorplan's DEF, which is written here if the
+# run has not yet written it (make signoff on a clean build folder).
 eco-floorplan:
-	@$(call TIMED,$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_FINAL)/tnm.def \
+	@$(call TIMED,$(FLOW) 2_floorplan.odb.def && $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_FINAL)/tnm.def \
 	  && $(PYTHON) scripts/check_gds_layers.py $(ECO_FINAL)/tnm.gds \
 	  && $(MAKE) --no-print-directory gds-layers-check-break,floorplan and GDS layer checks)
 
