@@ -413,10 +413,10 @@ places fillers again in what is left free.
 
 Measured on the ECO's layout (eco1-03): 290 cells added (the 288 copied cells and two buffers; one
 round of repair sized 42 of them), 43 removed, none resized or moved among the start cells, and 568
-nets routed again. Setup repair needed far less than planned, because the copied cones end on the
-same registers and ports as before, close to where their cells were placed. The first ECO script
-missed two goals (eco1-02: 1,965 cells and 5,737 nets), since its hold repair padded 1.0 paths that
-met hold; it now repairs hold only where an endpoint fails.
+nets routed again. Setup repair needed far less than the 600 cells planned: 42 sizings and two
+buffers took the copied paths from -145.7 ps to +13.3 ps. The first ECO script missed two goals
+(eco1-02: 1,965 cells and 5,737 nets), because its hold repair padded 1.0 paths that met hold; it
+now repairs hold only where an endpoint fails.
 
 Sizes and margins
 =================
