@@ -13,12 +13,13 @@ It is made as an ECO on the routed 1.0 database. The RTL, model and testbench ch
 ``eco/`` that make applies to a copy of the 1.0 sources, which is synthesized with the same script.
 The ECO copies the cones of the 22 register and clock gate pins whose function changed (43 in the
 layout) from the new netlist, removes 43 cells that then drive nothing, places the new cells where
-fillers were without moving any start cell, and routes the touched nets incrementally (run eco1-02:
-958 new cells, 0 router violations, flow setup +9.7 ps and hold +7.1 ps after the fill step).
+fillers were without moving any start cell, repairs the new paths, and routes the touched nets
+incrementally (run eco1-03: 290 cells added, 43 removed, none of the 1.0 cells moved or resized, 568
+nets routed again, 0 router violations, flow setup +12.6 ps and hold +7.1 ps; the fill step found
+nothing left to repair).
 
 **Release 1.1 is not signed off yet.** Its whole sign-off run and its release run on a clean clone
-have not been made, and two goals on the ECO's size are missed (``signoff/pending``). This section
-will name the commit of its release run.
+have not been made. This section will name the commit of its release run.
 
 Release 1.0
 ===========
