@@ -294,11 +294,12 @@ signoff-1.0: gds
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
-# The workload's power at the slow and fast corners (sign-off's power check, whose whole run judges the
-# typical corner), one corner a run, each in its own folder: build/power-SS and build/power-FF.
+# The workload's power and the static IR drop at that power at the slow and fast corners (sign-off's
+# power and ir checks, whose whole run judges the typical corner), one corner a run, each in its own
+# folder: build/power-SS and build/power-FF.
 POWER_CORNERS ?= SS FF
 .PHONY: power-corners
 power-corners: $(addprefix power-corner-,$(POWER_CORNERS))
 
 power-corner-%: gds
-	signoff run signoff/tnm_power_$*.toml --only power -j 2 --out build/power-$*
+	signoff run signoff/tnm_power_$*.toml --only power$(,)ir -j 2 --out build/power-$*

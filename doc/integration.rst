@@ -330,11 +330,22 @@ Power at the workload, SS               146.2 mW               power-01
 Power at the workload, FF               159.6 mW               power-01
 Static IR drop, VDD                     2.28% (16.0 mV)        signoff-04
 Static IR drop, VSS                     2.53% (17.7 mV)        signoff-04
+Static IR drop at FF's power, VDD       2.00% (15.4 mV)        ir-04
+Static IR drop at FF's power, VSS       2.12% (16.3 mV)        ir-04
+Static IR drop at SS's power, VDD       2.80% (17.6 mV)        ir-04
+Static IR drop at SS's power, VSS       3.11% (19.6 mV)        ir-04
 ======================================  =====================  ============
 
 The IR drop passes on the route-14 layout in signoff-04, as it did on route-13 in ir-03 (2.28% and
 2.54%). The worst pins are bank SRAMs 3 and 4 and the SRAM clock buffers and bank input registers
 beside them. signoff-03 had missed the limit (3.74% and 3.92%) on the grid of route-11.
+
+Sign-off judges the drop at TT. Run at each corner's power and supply (ir-04, sign-off's ir check
+with ``[power] corner`` set, as power-01 ran its power check), the drop falls at FF, where the block
+draws more power (159.6 mW) but less current at 0.77 V, and rises at SS, where it draws the most
+current at 0.63 V: there VSS drops 3.11%, over the 3% limit by 0.7 mV at the SRAM of bank 3. The
+chip's budget for its own grid should allow for 19.6 mV of the block's drop at SS. The SRAM power
+behind these figures is an estimate (below).
 
 Routing over the block
 ======================
@@ -367,5 +378,6 @@ release bars) are measured. In signoff-04, setup passed by +32.2 ps (func, SS)
 and hold by +7.0 ps (FF) in both modes at every corner, the static IR drop was 2.28% on VDD and
 2.53% on VSS, and DRC and LVS passed. The following are open:
 
-* the IR drop at the power of the slow and fast corners (sign-off judges it at TT),
+* the IR drop at SS's power on VSS, 3.11% against the 3% limit (ir-04; sign-off judges the limit
+  at TT, where it passes), which a wider grid would need a new layout to mend,
 * DRC outside the 173 of the die's 861 windows that each sign-off run judges.

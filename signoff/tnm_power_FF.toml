@@ -1,5 +1,6 @@
-# The workload's power at the fast corner, for the integration notes: the configuration of tnm.toml
-# with sign-off's power check at FF in place of the typical corner. make power-corners runs it.
+# The workload's power and IR drop at the fast corner, for the integration notes: the configuration of
+# tnm.toml with sign-off's power and ir checks at FF in place of the typical corner. make
+# power-corners runs it.
 include = ["signoff/tnm.toml"]
 name = "tnm-power-FF"
 
