@@ -40,3 +40,4 @@ eco1-02,2026-12-23,eco,2,not kept,not kept,9.7,0,7.1,not kept,0,release 1.1 ECO 
 ci-01,2026-12-23,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI of release 1.1 on a clean clone at b95e8f4: passed in 31 min 54 s; layout checks side by side; timed steps in ci-01.rst
 eco1-03,2026-12-23,eco,2,not kept,not kept,12.6,0,7.1,not kept,0,functional ECO at 990e71c: hold repair only on a failing endpoint; 290 new cells; 472 nets; fill step finds nothing; goals met (cells_added 290; nets_rerouted 568)
 ir-04,2026-12-23,ir,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,sign-off power and ir at SS and FF on route-14: FF 2.00% / 2.12% pass; SS 2.80% / 3.11% (VSS over 3% at bank 3); TT judged by signoff-04
+ci-02,2026-12-23,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone at 4286165: passed in 29 min 41 s beside a whole sign-off run (which ran out of memory); early sign-off off the critical path
