@@ -6,8 +6,8 @@ register or a reset) and reruns the twelve runs of the top-level testbench. It d
 modules and 20 more in control logic. A mutant is caught when a run fails or hangs. With the bench as it
 stood, 26 of 30 and 19 of 20 were caught, which meets the bars, and five survived.
 
-We reproduced each survivor by hand in a copy of the RTL and then rebuilt the sign-off's own mutated
-netlist with the new bench. The bench only gained stimulus. Every check and expected value still comes
+Each survivor was reproduced in a copy of the RTL, and the sign-off's own mutated
+netlist was rebuilt with the new bench. The bench only gained stimulus. Every check and expected value still comes
 from its own model of the specification.
 
 ================  ========  ================================  ====================================

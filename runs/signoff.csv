@@ -27,3 +27,31 @@ tnm,setup_slack_ns,0.032175
 tnm,synth_cells,104083
 tnm,timed_endpoints,164049
 tnm,wire_length_um,1.44451e+06
+tnm-eco1,bench_all_survive_batch_rows_per_cycle,0.9722
+tnm-eco1,bench_all_survive_drain_rows_per_cycle,1
+tnm-eco1,bench_all_survive_ingest_rows_per_cycle,2
+tnm-eco1,bench_all_survive_merge_cycles,2165
+tnm-eco1,bench_burst_drain_rows_per_cycle,1
+tnm-eco1,bench_cycles,9072
+tnm-eco1,bench_drain_rows_per_cycle,1
+tnm-eco1,bench_groups32_drain_rows_per_cycle,1
+tnm-eco1,bench_groups32_ingest_rows_per_cycle,2
+tnm-eco1,bench_ingest_rows_per_cycle,2
+tnm-eco1,bench_one_run_drain_rows_per_cycle,1
+tnm-eco1,bench_one_run_ingest_rows_per_cycle,2
+tnm-eco1,bench_small_n_drain_rows_per_cycle,1
+tnm-eco1,bench_worst_ingest_rows_per_cycle,1.3617
+tnm-eco1,cell_area_um2,24468.4
+tnm-eco1,core_area_um2,78775.5
+tnm-eco1,die_area_um2,82254.5
+tnm-eco1,die_aspect,1.99997
+tnm-eco1,excepted_endpoints,5626
+tnm-eco1,exceptions,16
+tnm-eco1,hold_slack_ns,0.006971
+tnm-eco1,max_delays_ns,10.714
+tnm-eco1,period_ns,0.714
+tnm-eco1,power_mw,149.564
+tnm-eco1,setup_slack_ns,0.031329
+tnm-eco1,synth_cells,103027
+tnm-eco1,timed_endpoints,164050
+tnm-eco1,wire_length_um,1.44856e+06
