@@ -18,8 +18,15 @@ incrementally (run eco1-03: 290 cells added, 43 removed, none of the 1.0 cells m
 nets routed again, 0 router violations, flow setup +12.6 ps and hold +7.1 ps; the fill step found
 nothing left to repair).
 
-**Release 1.1 is not signed off yet.** Its whole sign-off run and its release run on a clean clone
-have not been made. This section will name the commit of its release run.
+Its whole sign-off run in the working copy (signoff-05, ``make signoff SIGNOFF_FLAGS=--record``)
+ended ``SIGNOFF PASS tnm-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record``, with the lock compared. Setup is +31.3 ps (func, SS; 1.0: +32.2), hold +7.0 ps at FF
+(6.971 ps, the same endpoint and figure as 1.0, so the 1.0 margin is not spent), the static IR drop
+2.28% and 2.53% at TT, and DRC finds no rule outside the stock set, in four draws of windows
+(drc-01).
+
+**Release 1.1 is not released yet.** Its release run on a clean clone has not been made. This
+section will name the commit of that run.
 
 Release 1.0
 ===========
