@@ -31,5 +31,5 @@ floorplan and GDS layer checks            49        77        the others
 
 The critical path is now the 1.0 flow, the ECO and sign-off's layout checks (357 + 278 + 1140 s),
 with the early sign-off off it. On a free machine the same steps took 235 + 250 + 980 s in ci-01,
-which puts this CI at about 25 minutes there; that estimate was not measured. CI and a whole sign-off run must not share this
+which put this CI at about 25 minutes there; ci-03 measured 30 min 12 s on a free machine instead. CI and a whole sign-off run must not share this
 machine: the two together need more than its 47 GB.
