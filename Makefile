@@ -274,10 +274,11 @@ feed-points: gds
 # signoff rebuilds 1.0, applies the ECO and judges release 1.1 with the project's own checks on the
 # ECO's layout. signoff-1.0 is the 1.0 run. SIGNOFF_FLAGS adds options to the whole run. release is
 # the same run with the release bars, under which sign-off also holds the figures to runs/signoff.csv
-# (so it cannot write that record itself).
+# (so it cannot write that record itself). The ECO's design description, which sign-off reads, is
+# written by eco-sources.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-gds
+signoff: eco-gds eco-sources
 	$(MAKE) --no-print-directory eco-floorplan eco-reset-check eco-scan-shift
 	signoff run signoff/tnm_eco1.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory clock-report DEF=$(ECO_FINAL)/tnm.def SPEF=build/signoff/tnm-eco1/parasitics/SS.spef
