@@ -94,8 +94,9 @@ The chip must balance the following:
   balance at every corner that it signs off, or take the difference out of the port budgets.
 * Nothing between instances, since they exchange no data.
 * ``scan_clk`` only within the 3.0 ns scan budget, since shift runs at 100 MHz. Sign-off's clocks
-  check gives its mean register arrival in shift as 513.6 ps (SS), 363.7 ps (TT) and 280.3 ps (FF),
-  with the port registers within 9.5 ps of it (release-01). Our own report, whose timer passes no
+  check gives its mean register arrival in shift as 514.2 ps (SS), 364.0 ps (TT) and 280.5 ps (FF),
+  with the port registers within 9.2 ps of it (release-03, release 1.1; release-01 read 513.6,
+  363.7 and 280.3 ps, within 9.5 ps, on 1.0). Our own report, whose timer passes no
   edge through a clock gate held open by its test enable, reads 510.4 ps at SS over the 3,173
   ungated registers (``make clock-report-scan``, ``runs/clocks.rst``).
 
@@ -374,9 +375,11 @@ Not yet measured
 The synthesis (synth-02), the outline (place-04), the clock tree and routing use (route-14), the
 grid (route-14), the power at each corner (signoff-04 and power-01) and the whole sign-off of
 route-14 (signoff-04, SIGNOFF PASS, and release-01 on a clean clone, SIGNOFF PASS with the
-release bars) are measured. In signoff-04, setup passed by +32.2 ps (func, SS)
-and hold by +7.0 ps (FF) in both modes at every corner, the static IR drop was 2.28% on VDD and
-2.53% on VSS, and DRC and LVS passed. The following are open:
+release bars) are measured, and so is the whole sign-off of release 1.1's ECO layout (release-03 on
+a clean clone, SIGNOFF PASS with the release bars). In signoff-04, setup passed by +32.2 ps (func,
+SS) and hold by +7.0 ps (FF) in both modes at every corner, the static IR drop was 2.28% on VDD and
+2.53% on VSS, and DRC and LVS passed; in release-03 setup passed by +31.3 ps and hold by +7.0 ps,
+with the same IR drop, DRC and LVS results. The following are open:
 
 * the IR drop at SS's power on VSS, 3.11% against the 3% limit (ir-04; sign-off judges the limit
   at TT, where it passes), which a wider grid would need a new layout to mend,

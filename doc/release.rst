@@ -5,28 +5,119 @@ Sialkota-TNM releases
 Release 1.1
 ===========
 
+Release 1.1 is commit 37674c7, the commit that the release run built. Check it out with ``git
+checkout 37674c7`` (the repository carries no tags). **It is signed off: the release run on a clean
+clone ended SIGNOFF PASS with sign-off's release bars, with the lock compared.**
+
+The change
+----------
+
 Release 1.1 changes one outcome. A configuration beat with N = 0 keeps every row of the batch, in the
-order of any other N, where release 1.0 kept one row a group (Sialkota-TNM interface, section
-Differences from release 1.0). Everything else is as in 1.0.
+order of any other N (key order within a group, ties in ingest order), where release 1.0 kept one
+row a group (Sialkota-TNM interface, section Differences from release 1.0). N = 1 to 127,
+overflow, orphan rows, reset and every other outcome are as in 1.0. The change lies in the
+configuration decode of the ingest unit and in each engine's group truncation, whose 7-bit row
+count now stops at N (at 1 when N is 0), so that it holds a group of any length.
+
+The ECO
+-------
 
 It is made as an ECO on the routed 1.0 database. The RTL, model and testbench changes are patches in
-``eco/`` that make applies to a copy of the 1.0 sources, which is synthesized with the same script.
-The ECO copies the cones of the 22 register and clock gate pins whose function changed (43 in the
-layout) from the new netlist, removes 43 cells that then drive nothing, places the new cells where
-fillers were without moving any start cell, repairs the new paths, and routes the touched nets
-incrementally (run eco1-03: 290 cells added, 43 removed, none of the 1.0 cells moved or resized, 568
-nets routed again, 0 router violations, flow setup +12.6 ps and hold +7.1 ps; the fill step found
-nothing left to repair).
+``eco/`` that make applies to a copy of the 1.0 sources, which is synthesized with the same script;
+the 1.0 sources, scripts and targets are unchanged, and ``make signoff-1.0`` still runs 1.0's
+sign-off. The ECO copies the cones of the 22 register and clock gate pins whose function changed (43
+in the layout) from the new netlist, removes 43 cells that then drive nothing, places the new cells
+where fillers were without moving any start cell, repairs the new paths, and routes the touched nets
+incrementally, then takes the flow's fill and GDS merge steps.
 
-Its whole sign-off run in the working copy (signoff-05, ``make signoff SIGNOFF_FLAGS=--record``)
-ended ``SIGNOFF PASS tnm-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults,
-record``, with the lock compared. Setup is +31.3 ps (func, SS; 1.0: +32.2), hold +7.0 ps at FF
-(6.971 ps, the same endpoint and figure as 1.0, so the 1.0 margin is not spent), the static IR drop
-2.28% and 2.53% at TT, and DRC finds no rule outside the stock set, in four draws of windows
-(drc-01).
+==========================  ========  ======================
+ECO figure (release run)    Measured  Goal (``doc/plan.rst``)
+==========================  ========  ======================
+cells_added                 290       at most 1,200
+cells_removed               43        at most 60
+cells_moved                 0         0
+cells_resized               0         reported
+nets_rerouted               568       at most 3,000
+Router violations           0         none
+==========================  ========  ======================
 
-**Release 1.1 is not released yet.** Its release run on a clean clone has not been made. This
-section will name the commit of that run.
+Sign-off's ``frozen`` check held the ports, pins, pin order, outline, clock tree and placement of
+the 1.0 routed database, with the 43 removed cells listed as the only exceptions. Sign-off's
+``equiv`` proved the ECO's layout against the resynthesized patched netlist, and CI proves that
+netlist against the patched RTL (two-step proof).
+
+The release run
+---------------
+
+The run is release-03 (``runs/release-03.rst``). A clean clone of commit 37674c7, with an empty build
+folder and the lock beside it, ran ``make release`` once, alone on the machine, from 22:37 UTC on
+2026-12-23:
+
+* synthesis and the 1.0 flow to its GDS, the ECO's sources and netlist, and the ECO to its GDS;
+* the project's checks on the ECO's layout: floorplan and scan targets, GDS layers, the four-state
+  reset check on its netlist and the scan shift through all 16 chains, which passed;
+* ``signoff run signoff/tnm_eco1.toml -j 4 --release``, which ended ``SIGNOFF PASS tnm-eco1: 30
+  passed; not applicable: antenna, rebuilt, levels, faults`` after 5,650 s, with ``lock`` 1 of 1
+  and ``record`` 30 of 30 (every figure equal to signoff-05's record);
+* the clock report of ``clk`` at SS and FF.
+
+``make release`` exited 0 at 00:27 UTC on 2026-12-24, after 110 minutes. A first start at commit
+240b7f6 (release-02) failed at the start of sign-off, because ``make signoff`` did not write the
+ECO's design description on a clean build folder; 37674c7 adds that step and nothing else.
+
+Figures
+-------
+
+Every figure is the release run's.
+
+===============================  ==========================================  ====================
+Item                             Release 1.1 (release-03)                    Release 1.0
+===============================  ==========================================  ====================
+Setup, func SS                   +31.3 ps (TT +130.0, FF +177.3)             +32.2 ps
+Hold, func FF                    +7.0 ps (6.971; SS +18.4, TT +12.3)         +7.0 ps (6.971)
+Shift mode                       setup +6,430.9 ps (SS), hold +7.0 ps (FF)   +6,431.7 / +7.0 ps
+Static IR drop (TT)              VDD 2.28% (16.0 mV), VSS 2.53% (17.7 mV)    the same
+DRC outside the stock rules      0 (173 of 861 windows)                      0
+Router violations                0                                           0
+Clock slew at TT                 41.6 ps                                     41.6 ps
+Port register skew               11.0 ps (SS), 9.3 (TT), 9.9 (FF)            the same
+Clock insertion, ``clk``         445.3 ps (SS), 321.7 (TT), 251.3 (FF)       445.0, 321.5, 251.2
+Power at the workload, TT        149.6 mW, of which SRAMs 115.4 mW           149.5 mW
+Synthesized cells                103,027 (39,280 registers)                  104,083
+Placed cells, cell area          133,558; 24,468 um2 (60.4%)                 133,311; 24,449 um2
+Die                              82,254 um2, aspect 2.00                     the same
+Coverage                         lines 99.5%, branches 98.4%                 the same
+Mutants killed                   93.3% (survivors 6, 13 and 93)              the same
+===============================  ==========================================  ====================
+
+The hold margin of 1.0 is not spent: the worst hold slack is 6.971 ps at FF in both modes, at the
+same endpoint (an engine 0 tree node register) as in 1.0. The worst setup path now runs from the
+merge N register to a survivor queue count, which the change touches. The synthesized cells are
+fewer than 1.0's because the patched synthesis is a new netlist; the layout keeps 1.0's cells but
+for the 43 removed and the 290 added.
+
+What differs from 1.0
+---------------------
+
+* N = 0 keeps every row (the change above); the bench's N = 0 runs and the review's cases
+  (``doc/design_review.rst``) cover it.
+* The layout is 1.0's with 290 cells added and 43 removed; 568 nets were routed again.
+* The sign-off configuration is ``signoff/tnm_eco1.toml``: the same locked limits, the patched
+  design, the resynthesized netlist as ``files.synth``, a ``[frozen]`` table on the 1.0 routed
+  database and the ECO's four goals. Its record is under tnm-eco1 in ``runs/signoff.csv``.
+* CI judges the ECO's layout, which is the product from 1.1 on, and still runs 1.0's bench.
+
+What was not run or stays open
+------------------------------
+
+* DRC judged 173 of the die's 861 windows in the release run; with three more seeds (drc-01), 402
+  windows have been judged and 459 (53% of the die) have not.
+* The IR drop is judged at TT. At SS's power VSS drops 3.11%, over the 3% limit (ir-04, on the 1.0
+  grid, which 1.1 keeps); at FF both rails pass.
+* The ingest rate of long groups with N = 0 is an estimate of the cycle model.
+* Every SRAM figure rests on abstract models and is an estimate.
+* The ``layout_equivalence`` row of ``signoff/pending`` stands as in 1.0.
+* ``make release`` does not build the hand-off views; CI builds the ECO's and reads them back.
 
 Release 1.0
 ===========

@@ -44,4 +44,5 @@ ci-02,2026-12-23,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone at
 signoff-05,2026-12-23,signoff,2,not kept,24468,31.3,0,7.0,0,0,whole sign-off of release 1.1 on eco1-03 with --record (100 min): SIGNOFF PASS with 29 checks; lock compared; hold +6.971 ps unchanged; a first start was stopped for lack of memory beside CI
 drc-01,2026-12-23,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seeds 2 3 4 on the eco1-03 layout: all pass with no rule outside the stock set; 402 of 861 windows judged over four draws
 ci-03,2026-12-23,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone at fdd3bfb on a free machine: passed in 30 min 12 s (ci-01 31 min 54 s); early sign-off beside the layout checks slowed them
-release-02,2026-12-23,signoff,2,not kept,not kept,n/a,n/a,n/a,n/a,n/a,make release of 1.1 on a clean clone at 240b7f6: stopped before sign-off (no ECO design description; make signoff did not write it); fixed
+release-02,2026-12-23,signoff,2,not kept,not kept,n/a,n/a,n/a,n/a,n/a,make release of 1.1 on a clean clone at 240b7f6: sign-off failed at once (no ECO design description; make signoff did not write it); fixed in 37674c7
+release-03,2026-12-24,signoff,2,133558,24468,31.3,0,7.0,0,0,make release of 1.1 on a clean clone of 37674c7 (94 min of sign-off): SIGNOFF PASS tnm-eco1 with 30 checks; lock compared; record 30 of 30; names 37674c7 as release 1.1
