@@ -383,4 +383,6 @@ with the same IR drop, DRC and LVS results. The following are open:
 
 * the IR drop at SS's power on VSS, 3.11% against the 3% limit (ir-04; sign-off judges the limit
   at TT, where it passes), which a wider grid would need a new layout to mend,
-* DRC outside the 173 of the die's 861 windows that each sign-off run judges.
+* DRC outside the 173 of the die's 861 windows that each sign-off run judges; ten draws on the
+  release 1.1 layout have judged 503 windows, and 358, most of them in the bank row, none
+  (drc-01, drc-02).

@@ -110,8 +110,9 @@ What differs from 1.0
 What was not run or stays open
 ------------------------------
 
-* DRC judged 173 of the die's 861 windows in the release run; with three more seeds (drc-01), 402
-  windows have been judged and 459 (53% of the die) have not.
+* DRC judged 173 of the die's 861 windows in the release run; with nine more seeds (drc-01 and
+  drc-02), 503 windows have been judged and 358 (41.6% of the die, most of them in the bank row)
+  have not.
 * The IR drop is judged at TT. At SS's power VSS drops 3.11%, over the 3% limit (ir-04, on the 1.0
   grid, which 1.1 keeps); at FF both rails pass.
 * The ingest rate of long groups with N = 0 is an estimate of the cycle model.
