@@ -74,6 +74,28 @@ reset-check-layout-break:
 	  echo "the reset check passed a netlist in which" '$(RESET_BREAK_REGISTER)' "has no reset"; exit 1; \
 	else grep -h -E "^at |RESET CHECK FAIL" $(RESET_LAYOUT_DIR)/broken/check.txt; fi
 
+# The second broken copy ties the preset of the reset synchronizer's second stage off, so that rst_n
+# reaches the logic only through clock edges. With +stopped_clock in RESET_CHECK_ARGS the check must
+# fail on it; with the clock running from the start it passes, as the synchronous path hides it.
+RESET_PRESET_REGISTER ?= u_reset_sync.u_second
+RESET_PRESET_EDIT = python3 -c 'import re, sys; \
+	text = open(sys.argv[1]).read(); \
+	cell = re.search(r"\n \S+ \\" + re.escape(sys.argv[2]) + r" +\([^;]*\);", text) or sys.exit("no register " + sys.argv[2]); \
+	re.search(r"\.SETN\([^()]*\)", cell[0]) or sys.exit("no SETN pin on " + sys.argv[2]); \
+	broken = re.sub(r"\.SETN\([^()]*\)", ".SETN(1\x27b1)", cell[0]); \
+	open(sys.argv[3], "w").write(text[:cell.start()] + broken + text[cell.end():]); \
+	print("SETN of", sys.argv[2], "tied high")'
+
+.PHONY: reset-check-layout-break-preset
+
+reset-check-layout-break-preset:
+	mkdir -p $(RESET_LAYOUT_DIR)/broken_preset
+	$(RESET_PRESET_EDIT) $(RESET_LAYOUT_NETLIST) '$(RESET_PRESET_REGISTER)' $(RESET_LAYOUT_DIR)/broken_preset/tnm.v
+	if $(MAKE) --no-print-directory reset-check-layout RESET_LAYOUT_NETLIST=$(RESET_LAYOUT_DIR)/broken_preset/tnm.v \
+	    RESET_LAYOUT_DIR=$(RESET_LAYOUT_DIR)/broken_preset > $(RESET_LAYOUT_DIR)/broken_preset/check.txt 2>&1; then \
+	  echo "the reset check passed a netlist in which" '$(RESET_PRESET_REGISTER)' "has no preset"; exit 1; \
+	else grep -h -E "^at |RESET CHECK FAIL" $(RESET_LAYOUT_DIR)/broken_preset/check.txt; fi
+
 # BENCH RUNS
 # Every plusarg line of design.json, one simulation each, on the RTL of RTL_DIR.
 BENCH_DIR ?= build/bench/runs
