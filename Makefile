@@ -247,9 +247,12 @@ eco-equivalence: eco-sources
 	@$(call TIMED,$(MAKE) --no-print-directory equivalence-layout SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_SOURCES)" \
 	  LAYOUT_NETLIST=$(ECO_RESULTS)/6_final.v EQUIVALENCE_LAYOUT_DIR=$(ECO_DIR)/equivalence,two-step proof)
 
+# The layout's reset check starts with the clock stopped, so that the reset synchronizer's
+# asynchronous assertion is checked alone, and must fail on both broken copies: a register without
+# reset and a synchronizer without its preset.
 eco-reset-check:
-	@$(call TIMED,$(MAKE) --no-print-directory reset-check-layout reset-check-layout-break RESET_LAYOUT_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  RESET_LAYOUT_DIR=$(ECO_DIR)/reset_check,reset check on the layout)
+	@$(call TIMED,$(MAKE) --no-print-directory reset-check-layout reset-check-layout-break reset-check-layout-break-preset \
+	  RESET_CHECK_ARGS=+stopped_clock RESET_LAYOUT_NETLIST=$(ECO_RESULTS)/6_final.v RESET_LAYOUT_DIR=$(ECO_DIR)/reset_check,reset check on the layout)
 
 eco-scan-shift:
 	@$(call TIMED,$(MAKE) --no-print-directory scan-shift DEF=$(ECO_FINAL)/tnm.def SCAN_SHIFT_DIR=$(ECO_DIR)/scan,scan shift)

@@ -40,8 +40,13 @@ module tnm_reset_check_tb;
     .result_tready (1'b1)
   );
 
+  // With +stopped_clock the clock starts only after the stopped-clock check below.
+  bit clock_started;
+
   initial begin
     clk = 1'b0;
+    clock_started = !$test$plusargs("stopped_clock");
+    wait (clock_started);
     forever begin
       #0.357;
       clk = !clk;
@@ -57,14 +62,30 @@ module tnm_reset_check_tb;
   end
 
   // With +skip_reset rst_n never falls, which must make the check fail.
+  // With +stopped_clock, rst_n falls while the clock is held low, and the reset synchronizer's
+  // asynchronous assertion alone must take ingest_tready and result_tvalid to 0 within
+  // STOPPED_CLOCK_NS, before the first clock edge; the clock then starts.
+  localparam real STOPPED_CLOCK_NS = 2.0;
+
   initial begin
     int unknown;
     bit skip;
+    bit stopped_clock_miss;
     unknown = 0;
+    stopped_clock_miss = 1'b0;
     skip = $test$plusargs("skip_reset");
     rst_n = 1'b1;
     #0.1;
     rst_n = skip;
+    if (!clock_started) begin
+      #(STOPPED_CLOCK_NS);
+      if ({ingest_tready, result_tvalid} !== 2'b00) begin
+        $display("at %t with the clock stopped: ingest_tready %b result_tvalid %b", $realtime, ingest_tready,
+                 result_tvalid);
+        stopped_clock_miss = 1'b1;
+      end
+      clock_started = 1'b1;
+    end
     repeat (RESET_CYCLES) begin
       @(posedge clk);
     end
@@ -82,7 +103,10 @@ module tnm_reset_check_tb;
       end
     end
 
-    if (unknown != 0) begin
+    if (stopped_clock_miss) begin
+      $display("RESET CHECK FAIL: with the clock stopped, rst_n low did not take ingest_tready and result_tvalid to 0");
+      $error("no asynchronous reset assertion with the clock stopped");
+    end else if (unknown != 0) begin
       $display("RESET CHECK FAIL: a control output was unknown in %0d of %0d cycles after reset", unknown, CHECKED_CYCLES);
       $error("control output unknown after reset");
     end else begin
