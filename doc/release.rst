@@ -64,6 +64,9 @@ folder and the lock beside it, ran ``make release`` once, alone on the machine, 
 ``make release`` exited 0 at 00:27 UTC on 2026-12-24, after 110 minutes. A first start at commit
 240b7f6 (release-02) failed at the start of sign-off, because ``make signoff`` did not write the
 ECO's design description on a clean build folder; 37674c7 adds that step and nothing else.
+Commits after 37674c7 change the documents, the run records and the project's own reset check on the
+layout (which now also starts with the clock stopped), not the design, the flow, the ECO or the
+sign-off configuration.
 
 Figures
 -------
