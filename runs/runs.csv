@@ -48,3 +48,4 @@ release-02,2026-12-23,signoff,2,not kept,not kept,n/a,n/a,n/a,n/a,n/a,make relea
 release-03,2026-12-24,signoff,2,133558,24468,31.3,0,7.0,0,0,make release of 1.1 on a clean clone of 37674c7 (94 min of sign-off): SIGNOFF PASS tnm-eco1 with 30 checks; lock compared; record 30 of 30; names 37674c7 as release 1.1
 ci-04,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone of 37674c7 (release 1.1) on a new machine: passed in 25 min 31 s (ci-03 30 min 12 s); same steps each 13-17% faster
 drc-02,2026-12-24,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seeds 5 to 10 on the release-03 layout: all pass with no rule outside the stock set; 503 of 861 windows judged over ten draws; bank row mostly unjudged
+ci-05,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone of 5f97e08: passed in 24 min 47 s; layout reset check with the clock stopped fails on the tied-off preset copy; ECO layout equals release-03
