@@ -36,7 +36,7 @@ FLOW = $(MAKE) --no-print-directory -j 1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
 	$(if $(CTS_ARGS),CTS_ARGS="$(CTS_ARGS)") \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: platform floorplan place cts route gds clean check-floorplan eco-check eco-report-check picture
+.PHONY: platform floorplan place cts route routed gds clean check-floorplan eco-check eco-report-check picture
 
 # PLATFORM
 platform: $(PLATFORM_COPY)/derived.txt
@@ -72,6 +72,10 @@ cts: $(FLOW_INPUTS)
 route: $(FLOW_INPUTS)
 	$(FLOW) route
 	$(FLOW) 5_route.odb.def
+
+# The routed 1.0 database, its netlist and constraints, without the GDS: what the 1.1 ECO starts from.
+routed: $(FLOW_INPUTS)
+	$(FLOW) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc
 
 # Sign-off reads the final layout under fixed names.
 gds: $(FLOW_INPUTS)
@@ -158,7 +162,9 @@ picture:
 
 eco-sources: $(ECO_DIR)/design.json
 
-$(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
+# The byte code that the model's tests leave beside the sources is no input: counted, it made a later
+# make rebuild the copy while checks read it.
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -name __pycache__ -prune -o -type f -print)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -178,7 +184,7 @@ ECO_FINAL = $(ECO_DIR)/final
 
 .PHONY: eco-route eco-final eco-gds
 
-eco-route: gds $(ECO_DIR)/edits.tcl
+eco-route: routed $(ECO_DIR)/edits.tcl
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/tnm/$(ECO_NAME) $(FLOW_WORK)/reports/asap7/tnm/$(ECO_NAME)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
@@ -230,8 +236,10 @@ ci-function-1.0:
 	@$(call TIMED,$(PYTHON) -m pytest -q model,model tests of 1.0)
 	@$(call TIMED,signoff run signoff/tnm.toml --only design$(,)bench -j 2 --out $(CI_OUT)/function-1.0,bench of 1.0)
 
-ci-flow:
-	@$(call TIMED,$(MAKE) --no-print-directory gds,1.0 flow)
+# The 1.1 synthesis runs beside the 1.0 flow, and the 1.1 edits beside the 1.0 GDS merge.
+ci-flow: eco-sources
+	@$(call TIMED,$(MAKE) --no-print-directory -j 2 routed eco-synth,1.0 flow to routing and 1.1 synthesis)
+	@$(call TIMED,$(MAKE) --no-print-directory -j 2 gds eco-edits,1.0 GDS and 1.1 edits)
 	@$(call TIMED,$(FLOW) 2_floorplan.odb.def 3_place.odb.def && $(PYTHON) scripts/check_flow.py --logs $(FLOW_LOGS),1.0 flow settings)
 	@$(call TIMED,$(MAKE) --no-print-directory grid-eco-gds,ECOs to GDS)
 
@@ -299,7 +307,7 @@ signoff: grid-eco-gds eco-sources
 	$(MAKE) --no-print-directory clock-report DEF=$(GRID_ECO_FINAL)/tnm.def SPEF=build/signoff/tnm-eco2/parasitics/SS.spef
 	$(MAKE) --no-print-directory -j 2 power-corner-1.2-TT power-corner-1.2-FF
 
-signoff-1.1: eco-gds eco-sources
+signoff-1.1: gds eco-gds eco-sources
 	$(MAKE) --no-print-directory eco-floorplan eco-reset-check eco-scan-shift
 	signoff run signoff/tnm_eco1.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory clock-report DEF=$(ECO_FINAL)/tnm.def SPEF=build/signoff/tnm-eco1/parasitics/SS.spef
