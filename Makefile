@@ -342,7 +342,7 @@ POWER_CONFIG_1.1_FF = signoff/tnm_eco1_power_FF.toml
 .PHONY: power-corners-1.1
 power-corners-1.1: power-corner-1.1-SS power-corner-1.1-TT power-corner-1.1-FF
 
-power-corner-1.1-%: eco-gds eco-sources
+power-corner-1.1-%: gds eco-gds eco-sources
 	signoff run $(POWER_CONFIG_1.1_$*) --only power$(,)ir -j 2 --out build/power-1.1-$*
 
 # RELEASE 1.2 ECO
