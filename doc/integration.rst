@@ -337,10 +337,10 @@ Static IR drop at FF's power, VDD       2.00% (15.4 mV)        ir-04
 Static IR drop at FF's power, VSS       2.12% (16.3 mV)        ir-04
 Static IR drop at SS's power, VDD       2.80% (17.6 mV)        ir-04
 Static IR drop at SS's power, VSS       3.11% (19.6 mV)        ir-04
-Release 1.2, SS, VDD                    2.63% (16.6 mV)        signoff-06
-Release 1.2, SS, VSS                    2.43% (15.3 mV)        signoff-06
-Release 1.2, TT, VDD and VSS            2.15%, 1.98%           ir-06
-Release 1.2, FF, VDD and VSS            1.80%, 1.66%           ir-06
+Release 1.2, SS, VDD                    2.63% (16.6 mV)        release-04
+Release 1.2, SS, VSS                    2.43% (15.3 mV)        release-04
+Release 1.2, TT, VDD and VSS            2.15%, 1.98%           release-04
+Release 1.2, FF, VDD and VSS            1.80%, 1.66%           release-04
 ======================================  =====================  ============
 
 The IR drop passes on the route-14 layout in signoff-04, as it did on route-13 in ir-03 (2.28% and

@@ -5,9 +5,12 @@ Sialkota-TNM releases
 Release 1.2
 ===========
 
-Release 1.2 is not yet released: the whole sign-off of its configuration passed in the working copy
-(signoff-06), and its release run on a clean clone has not been made. This section gives the change
-and the figures of that run.
+Release 1.2 is commit d24ecb0; check it out with ``git checkout d24ecb0``. ``make release`` on a
+clean clone of d24ecb0 with an empty build folder and the lock beside it (release-04,
+``runs/release-04.rst``) ended ``SIGNOFF PASS tnm-eco2: 30 passed`` with sign-off's release bars,
+the lock compared and the 30 figures recorded by the working copy's whole run (signoff-06) held; its
+layout equals signoff-06's (DEF md5 18ed87b3, GDS digest f594d1e3). This section gives the change and
+the figures.
 
 The change
 ----------
@@ -36,7 +39,7 @@ other net was held, over four passes until no pin access via had moved and the r
 whole layout found no violation.
 
 ==========================  =============  ==========================================
-ECO figure (signoff-06)     Measured       Goal (``doc/plan.rst``)
+ECO figure (release-04)     Measured       Goal (``doc/plan.rst``)
 ==========================  =============  ==========================================
 cells_added                 0              0
 cells_removed               0              0
@@ -75,23 +78,23 @@ the further cuts alone.
 Figures
 -------
 
-Every figure is signoff-06's unless another run is named. Release 1.2 is not yet released, so none
-is a release run's.
+Every figure is release-04's, which equals signoff-06's in each recorded figure, unless another
+run is named.
 
 ===============================  ==========================================  ======================
-Item                             1.2 (signoff-06)                            1.1 (release-03)
+Item                             1.2 (release-04)                            1.1 (release-03)
 ===============================  ==========================================  ======================
 Static IR drop, SS               VDD 2.63% (16.6 mV), VSS 2.43% (15.3 mV)    2.80%, 3.11% (ir-05)
-Static IR drop, TT               VDD 2.15%, VSS 1.98% (ir-06)                2.28%, 2.53%
-Static IR drop, FF               VDD 1.80%, VSS 1.66% (ir-06)                2.00%, 2.12% (ir-05)
+Static IR drop, TT               VDD 2.15%, VSS 1.98%                        2.28%, 2.53%
+Static IR drop, FF               VDD 1.80%, VSS 1.66%                        2.00%, 2.12% (ir-05)
 Setup, func SS                   +31.8 ps (TT +130.8, FF +177.4)             +31.3 ps
 Hold, func FF                    +7.0 ps (6.971; SS +18.4, TT +12.3)         +7.0 ps (6.971)
 Shift mode                       setup +6,430.5 ps (SS), hold +7.0 ps (FF)   +6,430.9 / +7.0 ps
-DRC outside the stock rules      0 (four draws, 402 of 861 windows, drc-03)  0
+DRC outside the stock rules      0 (seven draws, 476 of 861, drc-04)         0
 Router violations                0                                           0
 Clock slew at TT                 41.6 ps                                     41.6 ps
 Port register skew, SS           11.0 ps                                     11.0 ps
-Power at the workload            146.2 mW at SS, 149.6 at TT (ir-06)         149.6 mW at TT
+Power at the workload            146.2 mW at SS, 149.6 at TT, 159.6 at FF    149.6 mW at TT
 Grid share, M6 and M7 (die)      24.0% and 29.8%                             23.2% and 29.8%
 Grid share over the core box     25.1% and 31.1%                             24.2% and 31.1%
 Placed cells, cell area          133,558; 24,468 um2 (60.4%)                 the same
@@ -116,9 +119,11 @@ What differs from 1.1
 What was not run or stays open
 ------------------------------
 
-* The release run on a clean clone has not been made, so release 1.2 has no commit of record yet.
-* DRC judged 402 of the 861 windows in four draws on the 1.2 layout; 459 are unjudged, 306 of them
-  in the bank row, where the new straps run (drc-03).
+* DRC judged 476 of the 861 windows in seven draws on the 1.2 layout; 385 are unjudged, 283 of them
+  in the bank row, where the new straps run, and 66 of the bank row's 82 windows with a new strap
+  among them (drc-04).
+* CI of 1.2 took 32 min 4 s on a clean clone (ci-06), over its 30-minute aim (see the README for the
+  latest run).
 * Over the core box alone, the grid takes 31.1% of the M7 tracks, over the 30% share, as it has
   since 1.0; the limit is judged over the layer's tracks across the die (29.8%). The ECO adds no M7.
 * VDD keeps 2.32 mV of the 3% at SS, which the chip above must leave to the block (review G5).
