@@ -63,3 +63,4 @@ drc-03,2026-12-24,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seeds 2 3 4 
 ci-06,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI of release 1.2 on a clean clone of 53a02f9: passed in 32 min 4 s, over the 30-minute aim by the grid ECO (about 300 s); ECO layout equals signoff-06
 drc-04,2026-12-24,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seeds 5 6 7 on the 1.2 layout: all pass with no rule outside the stock set; with signoff-06 and seeds 2 to 4 476 of 861 windows judged; bank row 86 of 369
 release-04,2026-12-24,release,2,133558,24468,31.8,0,7.0,0,0,make release of 1.2 on a clean clone of d24ecb0 with the lock beside it: SIGNOFF PASS tnm-eco2 with 30 checks and the release bars (118 min; 160 min in all); IR at SS VDD 2.63% VSS 2.43%; TT 2.15/1.98% FF 1.80/1.66%; record held; names d24ecb0 as release 1.2
+ci-07,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI of release 1.2 on a clean clone of 317718f with the 1.1 synthesis and edits overlapped with the 1.0 flow and a single 1.0 GDS merge: passed in 24 min 50 s with the machine to itself; ECO layout equals release-04
