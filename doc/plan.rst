@@ -373,8 +373,9 @@ The patched RTL is synthesized with the 1.0 script. Synthesis restructures the w
 structural comparison with the 1.0 netlist marks a third of the register pins as different. The
 pins whose function changed are found by proof instead: the 1.0 netlist, with the edits made so far,
 is proved register by register against the new one, and every pin found to differ joins the edits,
-until the proof passes (``make eco-edits``). It passes after seven rounds, with 22 register and clock
-gate pins:
+until the proof passes (``make eco-edits``). From an empty list it passes after seven rounds, with 22
+register and clock gate pins; a rebuild starts from the list that such a derivation ended with,
+committed with its generator, and passes in its first round with the same edits:
 
 - the N bit 0 of the four skid queue entries of the ingest unit (``stored[1]``)
 - in each engine's survivor FIFO, the write pointer, the two counts, ``space``, ``row_valid`` and
