@@ -217,13 +217,23 @@ CHECKS_1.2 = CHECK_FINAL=$(GRID_ECO_FINAL) CHECK_RESULTS=$(GRID_ECO_RESULTS) CHE
 	CHECK_DIR=$(GRID_ECO_DIR)
 
 .PHONY: ci ci-function ci-function-1.0 ci-flow ci-layout ci-eco-checks feed-points signoff signoff-1.0 signoff-1.1 release
-.PHONY: eco-signoff-layout eco-early eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
+.PHONY: ci-beside ci-eco-checks-beside eco-signoff-layout eco-signoff-routing eco-early eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
 
 # The function checks need no layout, so they run beside the flow.
 FUNCTION_CORES ?= 4
 
+# CI's critical path is the flow, the two ECOs and sign-off's routing check, which after its
+# preparation checks twelve strips of the die one after another at four threads each. Everything
+# else runs beside it at a lower priority (CI_NICE), so that the critical path takes its cores first:
+# among the other layout checks, the routing check's single-threaded preparation took 3.5 minutes
+# instead of 40 s (ci-09).
+CI_NICE = nice -n 10
+
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-function-1.0 ci-layout
+	$(MAKE) --no-print-directory -j 2 ci-beside ci-layout
+
+ci-beside:
+	$(CI_NICE) $(MAKE) --no-print-directory -j 2 ci-function ci-function-1.0
 
 # The patched model, bench, coverage and mutants, whose function release 1.2 keeps
 ci-function: eco-sources
@@ -248,7 +258,10 @@ ci-flow: eco-sources
 # constraints and taps (2), the two-step proof against the RTL (4), and the simulations, floorplan and
 # GDS checks and views (1 to 4 each, most of them short). Sign-off's routing check is the longest.
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory -j 7 ci-eco-checks $(CHECKS_1.2)
+	$(MAKE) --no-print-directory -j 2 eco-signoff-routing ci-eco-checks-beside $(CHECKS_1.2)
+
+ci-eco-checks-beside:
+	$(CI_NICE) $(MAKE) --no-print-directory -j 7 ci-eco-checks $(CHECKS_1.2)
 
 ci-eco-checks: eco-signoff-layout eco-early eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
 
@@ -256,7 +269,10 @@ eco-early:
 	@$(call TIMED,signoff run $(CHECK_CONFIG) --early $(CHECK_FINAL)/tnm.def -j 2 --out $(CI_OUT)/early,early checks)
 
 eco-signoff-layout:
-	@$(call TIMED,signoff run $(CHECK_CONFIG) --only placement$(,)macros$(,)grid$(,)routing$(,)equiv$(,)frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/layout,sign-off layout checks and proof)
+	@$(call TIMED,signoff run $(CHECK_CONFIG) --only placement$(,)macros$(,)grid$(,)equiv$(,)frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/layout,sign-off layout checks and proof)
+
+eco-signoff-routing:
+	@$(call TIMED,signoff run $(CHECK_CONFIG) --only routing -j 4 --out $(CI_OUT)/routing,sign-off routing check)
 
 # The routed netlist is proved through the synthesized one, and sign-off's equiv check repeats the
 # second step, because a direct proof against the RTL ends without an answer.
