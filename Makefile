@@ -251,16 +251,18 @@ ci-flow: eco-sources
 	@$(call TIMED,$(MAKE) --no-print-directory -j 2 routed eco-synth,1.0 flow to routing and 1.1 synthesis)
 	@$(call TIMED,$(MAKE) --no-print-directory -j 2 gds eco-edits,1.0 GDS and 1.1 edits)
 	@$(call TIMED,$(FLOW) 2_floorplan.odb.def 3_place.odb.def && $(PYTHON) scripts/check_flow.py --logs $(FLOW_LOGS),1.0 flow settings)
-	@$(call TIMED,$(MAKE) --no-print-directory grid-eco-gds,ECOs to GDS)
+	@$(call TIMED,$(MAKE) --no-print-directory grid-eco-def,ECOs to the 1.2 DEF)
 
 # From release 1.2 on the product is the layout of the grid ECO. Its checks run side by side within
-# the 15 cores: sign-off's layout checks and its proof of the netlist (6), its early checks of the
-# constraints and taps (2), the two-step proof against the RTL (4), and the simulations, floorplan and
-# GDS checks and views (1 to 4 each, most of them short). Sign-off's routing check is the longest.
+# the 15 cores: sign-off's routing check, the longest, on the DEF in a run of its own at normal
+# priority (4); and under nice the GDS merge, then sign-off's other layout checks and its proof of the
+# netlist (6), its early checks of the constraints and taps (2), the two-step proof against the RTL
+# (4), and the simulations, floorplan and GDS checks and views (1 to 4 each, most of them short).
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory -j 2 eco-signoff-routing ci-eco-checks-beside $(CHECKS_1.2)
 
 ci-eco-checks-beside:
+	@$(call TIMED,$(CI_NICE) $(MAKE) --no-print-directory grid-eco-merge,1.2 GDS)
 	$(CI_NICE) $(MAKE) --no-print-directory -j 7 ci-eco-checks $(CHECKS_1.2)
 
 ci-eco-checks: eco-signoff-layout eco-early eco-equivalence eco-reset-check eco-scan-shift eco-views eco-floorplan
@@ -373,7 +375,7 @@ GRID_ECO_FINAL = $(GRID_ECO_DIR)/final
 GRID_ECO_FLOW = $(FLOW) -f $(ROOT)/flow/tnm/grid_eco.mk FLOW_VARIANT=$(GRID_ECO_NAME) \
 	GRID_ECO_FEEDS=$(ROOT)/signoff/tnm.power.toml GRID_ECO_START_DEF=$(ECO_RESULTS)/6_final.def
 
-.PHONY: grid-eco-plan grid-eco-route grid-eco-gds
+.PHONY: grid-eco-plan grid-eco-route grid-eco-def grid-eco-gds grid-eco-merge
 
 define GRID_ECO_START
 	rm -rf $(GRID_ECO_RESULTS) $(FLOW_WORK)/logs/asap7/tnm/$(GRID_ECO_NAME) $(FLOW_WORK)/reports/asap7/tnm/$(GRID_ECO_NAME)
@@ -394,11 +396,25 @@ grid-eco-route: eco-final
 	$(GRID_ECO_START)
 	$(GRID_ECO_FLOW) do-grid_eco
 
-grid-eco-gds: grid-eco-route
-	$(GRID_ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	mkdir -p $(GRID_ECO_FINAL)
-	cp $(GRID_ECO_RESULTS)/6_final.def $(GRID_ECO_FINAL)/tnm.def
+# The DEF comes before the GDS, whose merge grid-eco-merge makes alone: CI starts sign-off's routing
+# check, which reads the DEF alone, while the GDS is merged. A GDS of an earlier run is removed with
+# the DEF's copy, so that the two never stand together from different runs.
+define GRID_ECO_MERGE
+	$(GRID_ECO_FLOW) do-gds
 	cp $(GRID_ECO_RESULTS)/6_final.gds $(GRID_ECO_FINAL)/tnm.gds
+endef
+
+grid-eco-def: grid-eco-route
+	$(GRID_ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	mkdir -p $(GRID_ECO_FINAL)
+	rm -f $(GRID_ECO_FINAL)/tnm.gds
+	cp $(GRID_ECO_RESULTS)/6_final.def $(GRID_ECO_FINAL)/tnm.def
+
+grid-eco-gds: grid-eco-def
+	$(GRID_ECO_MERGE)
+
+grid-eco-merge:
+	$(GRID_ECO_MERGE)
 
 # The release 1.2 layout's power and IR drop at TT and FF, in build/power-1.2-TT and -FF. Its own
 # configuration judges SS.
