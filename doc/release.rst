@@ -123,8 +123,10 @@ What was not run or stays open
   in the bank row, where the new straps run, and 66 of the bank row's 82 windows with a new strap
   among them (drc-04).
 * CI of 1.2 took 32 min 4 s on a clean clone beside other runs (ci-06), over its 30-minute aim; with
-  the ECO steps overlapped it took 24 min 50 s with the machine to itself (ci-07), so the margin
-  rests on a free machine.
+  the ECO steps overlapped it took 24 min 50 s with the machine to itself (ci-07). On a slower day of
+  the same machine it took 33 min 29 s (ci-09), and 26 min 24 s with the routing check on its own
+  path (ci-10), so the margin rests on a free machine and its speed. The CI of record on 18acf06
+  failed on a full disk (ci-08); CI now checks the free space first.
 * Over the core box alone, the grid takes 31.1% of the M7 tracks, over the 30% share, as it has
   since 1.0; the limit is judged over the layer's tracks across the die (29.8%). The ECO adds no M7.
 * VDD keeps 2.32 mV of the 3% at SS, which the chip above must leave to the block (review G5).

@@ -60,7 +60,12 @@ rate-01,2026-12-24,bench,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,long-group rate bench on 
 signoff-06,2026-12-24,signoff,2,133558,24468,31.8,0,7.0,0,0,whole sign-off of release 1.2 on eco2-05 with --record (120 min beside other runs): SIGNOFF PASS with 29 checks; IR judged at SS: VDD 2.63% VSS 2.43%; lock compared; nets_rerouted 574
 ir-06,2026-12-24,ir,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,IR of the 1.2 layout: SS VDD 2.63% VSS 2.43% (signoff-06); TT 2.15% 1.98%; FF 1.80% 1.66%; budget at SS: M7 12.1 of 15.3 mV at bank 3
 drc-03,2026-12-24,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seeds 2 3 4 on the 1.2 layout: all pass with no rule outside the stock set; with signoff-06 402 of 861 windows judged; bank row 63 of 369
-ci-06,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI of release 1.2 on a clean clone of 53a02f9: passed in 32 min 4 s, over the 30-minute aim by the grid ECO (about 300 s); ECO layout equals signoff-06
+ci-06,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI of release 1.2 on a clean clone of 53a02f9: passed in 32 min 4 s; over the 30-minute aim by the grid ECO (about 300 s); ECO layout equals signoff-06
 drc-04,2026-12-24,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seeds 5 6 7 on the 1.2 layout: all pass with no rule outside the stock set; with signoff-06 and seeds 2 to 4 476 of 861 windows judged; bank row 86 of 369
 release-04,2026-12-24,release,2,133558,24468,31.8,0,7.0,0,0,make release of 1.2 on a clean clone of d24ecb0 with the lock beside it: SIGNOFF PASS tnm-eco2 with 30 checks and the release bars (118 min; 160 min in all); IR at SS VDD 2.63% VSS 2.43%; TT 2.15/1.98% FF 1.80/1.66%; record held; names d24ecb0 as release 1.2
 ci-07,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI of release 1.2 on a clean clone of 317718f with the 1.1 synthesis and edits overlapped with the 1.0 flow and a single 1.0 GDS merge: passed in 24 min 50 s with the machine to itself; ECO layout equals release-04
+ci-08,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,n/a,CI of record on 18acf06: failed after 332 s with no space left on the disk (about 2 GB free); no check failed on its own merits; CI now checks the free space first
+ci-09,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone of 4ae5247 with the free-space check: passed in 33 min 29 s with the machine to itself; over the 30-minute aim; ECO layout equals release-04
+rt-01,2026-12-24,routing,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off routing check alone on the 1.2 layout with -j 12: 1000 s; twelve strips one after another at four threads each whatever -j gives
+rt-02,2026-12-24,routing,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off routing check on the 1.2 DEF alone without the GDS: passed in 958 s
+ci-10,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone of aabf892 with the seeded 1.1 proof and the routing check in its own run beside niced checks: passed in 26 min 24 s with the machine to itself; ECO layout equals release-04
