@@ -383,13 +383,16 @@ The synthesis (synth-02), the outline (place-04), the clock tree and routing use
 grid (route-14), the power at each corner (signoff-04 and power-01) and the whole sign-off of
 route-14 (signoff-04, SIGNOFF PASS, and release-01 on a clean clone, SIGNOFF PASS with the
 release bars) are measured, and so is the whole sign-off of release 1.1's ECO layout (release-03 on
-a clean clone, SIGNOFF PASS with the release bars). In signoff-04, setup passed by +32.2 ps (func,
-SS) and hold by +7.0 ps (FF) in both modes at every corner, the static IR drop was 2.28% on VDD and
-2.53% on VSS, and DRC and LVS passed; in release-03 setup passed by +31.3 ps and hold by +7.0 ps,
-with the same IR drop, DRC and LVS results. The following are open:
+a clean clone, SIGNOFF PASS with the release bars), and so is release 1.2's grid ECO layout
+(release-04 on a clean clone, SIGNOFF PASS with the release bars, the drop judged at SS). In
+signoff-04, setup passed by +32.2 ps (func, SS) and hold by +7.0 ps (FF) in both modes at every
+corner, the static IR drop was 2.28% on VDD and 2.53% on VSS at TT, and DRC and LVS passed; in
+release-03 setup passed by +31.3 ps and hold by +7.0 ps, with the same IR drop, DRC and LVS
+results. In release-04 setup passed by +31.8 ps and hold by +7.0 ps, and the drop at SS was 2.63%
+on VDD and 2.43% on VSS, which mends release 1.1's 3.11% on VSS at SS (ir-05). The following are
+open:
 
-* the IR drop at SS's power on VSS, 3.11% against the 3% limit (ir-04; sign-off judges the limit
-  at TT, where it passes), which a wider grid would need a new layout to mend,
-* DRC outside the 173 of the die's 861 windows that each sign-off run judges; ten draws on the
-  release 1.1 layout have judged 503 windows, and 358, most of them in the bank row, none
-  (drc-01, drc-02).
+* DRC outside the 173 of the die's 861 windows that each sign-off run judges; eleven draws on the
+  release 1.2 layout have judged 512 windows, and 349, 269 of them in the bank row and 46 in the
+  logic's edge columns, none (drc-03 to drc-05),
+* VDD's margin at SS, 2.32 mV of the 3%, which the chip's own drop must leave to the block.

@@ -1052,7 +1052,7 @@ check alone (power-01: 146.2 and 159.6 mW), but the IR drop was judged at TT onl
 outside the 173 of the die's 861 windows that a run covers.
 
 Release 1.2 judges the IR drop at SS, where signoff-06 passed it (2.63% on VDD, 2.43% on VSS), and
-measures TT and FF (ir-06). Its DRC draws have judged 402 of the 861 windows (drc-03), most of the
-unjudged ones in the bank row.
+measures TT and FF (ir-06). Its DRC draws have judged 512 of the 861 windows in eleven draws (drc-03
+to drc-05), most of the unjudged ones in the bank row.
 
 Every SRAM figure (timing, hold and power) stays an estimate while the macro models are abstract.

@@ -90,7 +90,7 @@ Static IR drop, FF               VDD 1.80%, VSS 1.66%                        2.0
 Setup, func SS                   +31.8 ps (TT +130.8, FF +177.4)             +31.3 ps
 Hold, func FF                    +7.0 ps (6.971; SS +18.4, TT +12.3)         +7.0 ps (6.971)
 Shift mode                       setup +6,430.5 ps (SS), hold +7.0 ps (FF)   +6,430.9 / +7.0 ps
-DRC outside the stock rules      0 (seven draws, 476 of 861, drc-04)         0
+DRC outside the stock rules      0 (eleven draws, 512 of 861, drc-05)        0
 Router violations                0                                           0
 Clock slew at TT                 41.6 ps                                     41.6 ps
 Port register skew, SS           11.0 ps                                     11.0 ps
@@ -119,9 +119,9 @@ What differs from 1.1
 What was not run or stays open
 ------------------------------
 
-* DRC judged 476 of the 861 windows in seven draws on the 1.2 layout; 385 are unjudged, 283 of them
-  in the bank row, where the new straps run, and 66 of the bank row's 82 windows with a new strap
-  among them (drc-04).
+* DRC judged 512 of the 861 windows in eleven draws on the 1.2 layout; 349 are unjudged, 269 of them
+  in the bank row, where the new straps run, and 62 of the bank row's 82 windows with a new strap
+  among them, and 46 of the 48 in the logic's edge columns (drc-05).
 * CI of 1.2 took 32 min 4 s on a clean clone beside other runs (ci-06), over its 30-minute aim; with
   the ECO steps overlapped it took 24 min 50 s with the machine to itself (ci-07). On a slower day of
   the same machine it took 33 min 29 s (ci-09), and 26 min 24 s with the routing check on its own
