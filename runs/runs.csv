@@ -70,3 +70,4 @@ rt-01,2026-12-24,routing,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off routing check alon
 rt-02,2026-12-24,routing,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off routing check on the 1.2 DEF alone without the GDS: passed in 958 s
 ci-10,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone of aabf892 with the seeded 1.1 proof and the routing check in its own run beside niced checks: passed in 26 min 24 s with the machine to itself; ECO layout equals release-04
 drc-05,2026-12-24,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seeds 8 9 10 11 on the 1.2 layout: all pass with no rule outside the stock set; with the seven earlier draws 512 of 861 windows judged; bank row 100 of 369
+ci-11,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone of bdde6c6: passed in 27 min 3 s with the machine to itself; ECO layout equals release-04
