@@ -8,9 +8,9 @@ free-space check read 91 GB free, and ``build/`` held 18 GB at the end.
 
 What changed since ci-09, none of it in a result:
 
-- The 1.1 ECO's proof rounds start from the committed list of points
-  (``tools/eqcheck/tnm_eco_points_seed.txt``), and the proof passed in its first round with the
-  same ``edits.tcl`` (md5 de3cb5c7, as in ci-09).
+- The 1.1 ECO's proof rounds start from the committed list of points (under ``tools/``, written by
+  ``make eco-points-seed``), and the proof passed in its first round with the same ``edits.tcl``
+  (md5 de3cb5c7, as in ci-09).
 - Sign-off's routing check runs in a sign-off run of its own, on the 1.2 DEF, at normal priority;
   the 1.2 GDS merge, the other layout checks and the function checks run beside it under ``nice
   -n 10``.
