@@ -63,12 +63,12 @@
       "+test=reset",
       "+test=batches",
       "+test=overflow",
-      "+test=limits",
       "+test=one_run",
       "+test=all_survive",
       "+test=groups32",
       "+test=seeds",
-      "+test=cases"
+      "+test=cases",
+      "+test=no_limit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -148,7 +148,7 @@ def mixed():
 
     # Close inside the run with a beat that has tlast low, both keep bits set and random fill.
     stream.config(0, 0x9E3779B9, last=False, keep=3, filler=rng.getrandbits(256),
-                  note="N 0 read as 1, starts inside a run")
+                  note="N 0 keeps every row, starts inside a run")
     stream.run(group_rows(rng, wide[0], 4, "narrow") + group_rows(rng, wide[2], 3, "wide"))
     stream.run(group_rows(rng, wide[0], 2, "narrow") + group_rows(rng, large[1], 2, "narrow"))
 

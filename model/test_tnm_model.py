@@ -141,15 +141,72 @@ def test_configuration_fields():
 
 
 # N CLAMPING
-@pytest.mark.parametrize("n_field, kept", [(0, 1), (1, 1), (64, 64), (100, 64), (0x80 | 5, 5)])
-def test_n_is_clamped(n_field, kept):
+@pytest.mark.parametrize("n_field, n, kept", [
+    (0, 0, 70), (1, 1, 1), (64, 64, 64), (65, 64, 64), (100, 64, 64), (127, 64, 64),
+    (0x80 | 5, 5, 5), (0x80, 0, 70), (0xFF, 64, 64),
+])
+def test_n_is_clamped(n_field, n, kept):
     keys = sorted(random.Random(n_field).sample(range(1000), 70), reverse=True)
     run = [Row(0x42, key, index) for index, key in enumerate(keys)]
     beats = [tnm.config_beat(n_field, 0, filler=n_field)] + tnm.run_beats(run)
     batch = only_batch(beats + [tnm.config_beat(0, 0, start=False)])
-    assert batch.n == kept
+    assert batch.n == n
     assert batch.rows == run[:kept]
     assert not batch.overflow
+
+
+# N 0 KEEPS EVERY ROW
+@pytest.mark.parametrize("size", [65, 128, 200, 256])
+def test_n_zero_keeps_a_whole_group(size):
+    group = groups_in(random.Random(size), 1, SEED, 7)[0]
+    rng = random.Random(size + 1)
+    runs = [[] for _ in range(16)]
+    for reference in range(size):
+        runs[rng.randrange(16)].append(Row(group, rng.randrange(20), reference))
+    runs = [sorted(run, key=tnm.sort_key) for run in runs]
+    batch = only_batch(batch_stream(0, SEED, runs))
+
+    # Key order, and on a tie the earlier run first, then stream order within the run.
+    order = sorted(((row, number, place) for number, run in enumerate(runs) for place, row in enumerate(run)),
+                   key=lambda item: (tnm.MASK64 - item[0].key, item[1], item[2]))
+    assert batch.n == 0 and not batch.overflow
+    assert batch.partition_rows[7] == size
+    assert batch.rows == [row for row, _, _ in order]
+
+
+def test_n_zero_after_drops():
+    rng = random.Random(40)
+    full, sparse = groups_in(rng, 2, SEED, 3)
+    runs = [[Row(full, 1000 - index, index) for index in range(128)],
+            [Row(full, 500 - index, 200 + index) for index in range(129)]]
+    for number in range(17):
+        runs.append([Row(sparse, 50, 1000 + 2 * number), Row(sparse, 40, 1001 + 2 * number)])
+    batch = only_batch(batch_stream(0, SEED, runs))
+
+    assert batch.overflow
+    assert batch.dropped_full == 1 + 2 * 17
+    assert len(batch.rows) == 256
+    assert batch.rows == (runs[0] + runs[1])[:256]
+
+
+def test_n_zero_one_zero_back_to_back():
+    group = 0x5A5A5A5A
+    run = [Row(group, 300 - index // 2, index) for index in range(150)]
+    beats = []
+    for n_field in (0, 1, 0x80):
+        beats += [tnm.config_beat(n_field, SEED)] + tnm.run_beats(run)
+    beats.append(tnm.config_beat(0, 0, start=False))
+    batches = tnm.run_stream(beats)
+    assert [batch.n for batch in batches] == [0, 1, 0]
+    assert [len(batch.rows) for batch in batches] == [150, 1, 150]
+    assert batches[2].rows == run
+
+
+def test_n_zero_empty_batch():
+    beats = [tnm.config_beat(0, 0), Beat(0, 0, True, False), tnm.config_beat(0, 0, start=False)]
+    batch = only_batch(beats)
+    assert batch.n == 0 and batch.rows == [] and not batch.overflow
+    assert tnm.result_beats(batch) == [Beat(0, 0, True, False)]
 
 
 # PARTITION LIMITS
@@ -248,6 +305,7 @@ def test_truncation_keeps_key_order_and_earlier_run_on_ties():
     for n in range(1, 8):
         batch = only_batch(batch_stream(n, 0, runs))
         assert [row.reference for row in batch.rows] == order[:n]
+    assert [row.reference for row in only_batch(batch_stream(0, 0, runs)).rows] == order
 
 
 def test_keys_compare_unsigned_and_groups_ascend():

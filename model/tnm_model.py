@@ -51,7 +51,8 @@ def partition(group, seed):
 
 
 def clamp_n(field_value):
-    return min(max(field_value & 0x7F, 1), MAX_N)
+    """0 stays 0, which means no truncation."""
+    return min(field_value & 0x7F, MAX_N)
 
 
 # ROWS AND BEATS
@@ -264,7 +265,7 @@ class TnmModel:
             kept = {}
             for row in merged:
                 kept[row.group] = kept.get(row.group, 0) + 1
-                if kept[row.group] <= batch.n:
+                if batch.n == 0 or kept[row.group] <= batch.n:
                     survivors.append(row)
 
         batch.rows = sorted(survivors, key=lambda row: row.group)

@@ -79,9 +79,7 @@ module tnm_ingest (
   assign port_start = port_data[8];
 
   always_comb begin
-    if (port_data[6:0] == 7'd0) begin
-      port_n = 7'd1;
-    end else if (port_data[6:0] > 7'd64) begin
+    if (port_data[6:0] > 7'd64) begin
       port_n = 7'd64;
     end else begin
       port_n = port_data[6:0];

@@ -42,10 +42,8 @@ package tnm_tb_pkg;
     return -1;
   endfunction
 
+  // 0 passes as 0, which means no truncation
   function automatic int clamp_n(logic [6:0] field);
-    if (field == 0) begin
-      return 1;
-    end
     if (field > MAX_N) begin
       return MAX_N;
     end
@@ -94,6 +92,7 @@ package tnm_tb_pkg;
     longint      engine_last[ENGINES];
     int          result_beats;
     int          result_rows;
+    int          ingest_waits;                 // cycles a beat of the open batch waited for ingest_tready
 
     function new(int index, int n, logic [31:0] seed, bit overflow);
       this.index = index;
@@ -110,6 +109,7 @@ package tnm_tb_pkg;
       last_result_cycle = -1;
       result_beats = 0;
       result_rows = 0;
+      ingest_waits = 0;
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         partition_rows[partition] = 0;
       end
@@ -164,7 +164,7 @@ package tnm_tb_pkg;
         return $sformatf("batch %0d: row %h of group %h, which the batch does not hold", index, row, group);
       end
       if (expected[group].size() == 0) begin
-        return $sformatf("batch %0d: row %h is beyond the %0d expected rows of group %h", index, row, n, group);
+        return $sformatf("batch %0d (N %0d): row %h is beyond the expected rows of group %h", index, n, row, group);
       end
       if (expected[group][0] !== row) begin
         return $sformatf("batch %0d group %h: expected row %h, seen %h", index, group, expected[group][0], row);
@@ -256,7 +256,7 @@ package tnm_tb_pkg;
           end
           sorted[place] = row;
         end
-        while (sorted.size() > n) begin
+        while (n != 0 && sorted.size() > n) begin
           void'(sorted.pop_back());
         end
         current.expected[group] = sorted;
@@ -404,6 +404,12 @@ package tnm_tb_pkg;
         beat.last = 1'($urandom_range(1));
       end
       beats.push_back(beat);
+    endfunction
+
+    // The whole N byte, so that bit 7, which the block ignores, can be set.
+    function void configure_byte(logic [7:0] field, bit start, logic [31:0] seed);
+      configure(field[6:0], start, seed);
+      beats[beats.size() - 1].data[7] = field[7];
     endfunction
 
     function void add(row_t row);

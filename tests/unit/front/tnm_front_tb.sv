@@ -162,10 +162,8 @@ module tnm_front_tb;
     return doubled[3:0];
   endfunction
 
+  // 0 passes as 0, which means no truncation
   function automatic logic [6:0] clamp_n(input logic [6:0] raw);
-    if (raw == 7'd0) begin
-      return 7'd1;
-    end
     if (raw > 7'd64) begin
       return 7'd64;
     end
