@@ -65,7 +65,7 @@ figure = "bench_ingest_rows_per_cycle"          # uniform partitions, full batch
 min = 1.95
 
 [[goal]]
-figure = "bench_worst_ingest_rows_per_cycle"    # every row in one partition
+figure = "bench_worst_ingest_rows_per_cycle"    # worst legal input: one partition, or runs of one beat
 min = 0.95
 
 [[goal]]
