@@ -14,7 +14,6 @@ module tnm_admission (
   output logic [7:0]       address1,
   output logic             dropped,
   output logic [15:0]      run_closed,
-  output logic [15:0]      run_ended_next,
   output logic [15:0][8:0] row_count,
   output logic [15:0][7:0] run_start,
   output logic [15:0][4:0] run_count
@@ -61,6 +60,7 @@ module tnm_admission (
   logic [PARTITIONS-1:0] taken1;
   logic [PARTITIONS-1:0] opened;
   logic [PARTITIONS-1:0] refused;
+  logic [PARTITIONS-1:0] run_ended_next;
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin

@@ -35,7 +35,7 @@ module tnm_write_scheduler (
   typedef enum logic [2:0] {
     NO_BATCH,
     OPEN,
-    CLOSE_PENDING,   // earlier descriptors still queued
+    CLOSE_PENDING,   // closed runs still queued
     CLOSE_FINAL,     // last run of every partition queued
     CLOSE_DRAIN,     // store and descriptors emptying
     MERGE_WAIT
@@ -55,11 +55,11 @@ module tnm_write_scheduler (
   logic         overflow_q;
   logic [6:0]   n_q;
   logic         batch_closed_q;
-  logic [15:0]  pending;
-  logic [15:0]  pending_next;
+  logic         queue_empty;
+  logic         descriptors_idle;
+  logic         queue_room_next;
   logic         store_empty;
   logic         store_room_next;
-  logic [15:0]  run_ended_next;
   logic         dropped;
 
   assign admit = in_valid && in_ready_q;
@@ -82,7 +82,7 @@ module tnm_write_scheduler (
         end
       end
       CLOSE_PENDING: begin
-        if (pending == '0) begin
+        if (queue_empty) begin
           state_next = CLOSE_FINAL;
         end
       end
@@ -90,7 +90,7 @@ module tnm_write_scheduler (
         state_next = CLOSE_DRAIN;
       end
       CLOSE_DRAIN: begin
-        if ((pending == '0) && store_empty) begin
+        if (descriptors_idle && store_empty) begin
           state_next = MERGE_WAIT;
         end
       end
@@ -105,9 +105,8 @@ module tnm_write_scheduler (
     endcase
   end
 
-  // A row that opens a run in a partition whose last descriptor is still queued would overwrite it.
-  // The next beat is not known when in_ready is registered, so admission holds while any partition
-  // with a queued descriptor expects a new run.
+  // The next beat is not known when in_ready is registered, so admission holds unless the staging
+  // store and the descriptor queue can each take what any one beat brings: two rows, and two closed runs.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q <= NO_BATCH;
@@ -122,7 +121,7 @@ module tnm_write_scheduler (
       state_q <= state_next;
       in_ready_q <= ((state_next == NO_BATCH) || (state_next == OPEN))
                  && store_room_next
-                 && ((pending_next & run_ended_next) == '0);
+                 && queue_room_next;
       batch_closed_q <= (state_q == CLOSE_DRAIN) && (state_next == MERGE_WAIT);
       if (config_beat && (state_q == OPEN)) begin
         open_start_q <= in_start;
@@ -167,7 +166,6 @@ module tnm_write_scheduler (
     .address1       (address1),
     .dropped        (dropped),
     .run_closed     (run_closed),
-    .run_ended_next (run_ended_next),
     .row_count      (row_count),
     .run_start      (run_start),
     .run_count      (run_count)
@@ -335,7 +333,6 @@ module tnm_write_scheduler (
 
   // DESCRIPTORS
   logic [15:0] has_run;
-  logic [15:0] capture;
 
   always_comb begin
     for (int partition = 0; partition < 16; partition++) begin
@@ -343,17 +340,20 @@ module tnm_write_scheduler (
     end
   end
 
-  assign capture = run_closed | ((state_q == CLOSE_FINAL) ? has_run : '0);
-
   tnm_descriptor_writer u_descriptor_writer (
     .clk           (clk),
     .reset_n       (reset_n),
-    .capture       (capture),
+    .capture       (run_closed),
+    .partition0    (in_partition0),
+    .partition1    (in_partition1),
+    .flush         (state_q == CLOSE_FINAL),
+    .flush_mask    (has_run),
     .row_count     (row_count),
     .run_start     (run_start),
     .run_count     (run_count),
-    .pending       (pending),
-    .pending_next  (pending_next),
+    .queue_empty   (queue_empty),
+    .idle          (descriptors_idle),
+    .room_next     (queue_room_next),
     .write_valid   (descriptor_write_valid),
     .write_address (descriptor_write_address),
     .write_data    (descriptor_write_data)
