@@ -29,6 +29,8 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(TNM_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TNM_FLOW)/pdn_straps.tcl
+export TNM_FLOW_DIR = $(TNM_FLOW)
+export TNM_FEED_POINTS = $(TNM_ROOT)/signoff/tnm.power.toml
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1

@@ -11,7 +11,8 @@ file delete $::env(RESULTS_DIR)/5_route.odb $::report_file $::route_drc $::metal
 
 # NEW METAL
 set ::env(GRID_ECO_METAL) $::metal_file
-source [file join [file dirname [info script]] grid_eco_metal.tcl]
+set ::feed_file $::env(GRID_ECO_FEEDS)
+source [file join [file dirname [info script]] pdn_feed_metal.tcl]
 
 # DISPLACED NETS
 # The search reads the start layout's DEF, so the list can be derived before the ECO runs.

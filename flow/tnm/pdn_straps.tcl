@@ -179,3 +179,9 @@ foreach net_name {VDD VSS} {
 }
 close $stream
 puts "Feed points written to $feed_file"
+
+# FEED ROW METAL
+# M6 straps through the feed rows and more M6-M7 cuts at the strap crossings keep the static drop at SS
+# within 3%. The script's procedures share its figures at global level, so it is sourced there.
+set ::feed_file $::env(TNM_FEED_POINTS)
+uplevel #0 [list source [file join $::env(TNM_FLOW_DIR) pdn_feed_metal.tcl]]

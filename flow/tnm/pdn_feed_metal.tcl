@@ -17,13 +17,13 @@ proc microns { value } {
 
 # FEED POINTS
 # Sign-off's sources, which stand for the chip above, so they stay where they are.
-set stream [open $::env(GRID_ECO_FEEDS)]
+set stream [open $::feed_file]
 set text [read $stream]
 close $stream
 set feed_rows [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
   if { ![regexp "sources.$net_name = \\\[(\[^\n\]*)\\\]" $text - points] } {
-    utl::error FLW 80 "no feed points of $net_name in $::env(GRID_ECO_FEEDS)"
+    utl::error FLW 80 "no feed points of $net_name in $::feed_file"
   }
   foreach {- x y} [regexp -all -inline {\["M7", ([0-9.]+), ([0-9.]+)\]} $points] {
     dict set feed_rows $net_name [microns $y] 1
@@ -198,7 +198,7 @@ foreach net_name {VSS VDD} {
       lappend new_straps [list $net_name $px0 [expr {$y - $half}] $px1 [expr {$y + $half}]]
       dict lappend m6_straps $net_name [list $y $half $px0 $px1]
     }
-    puts "Grid ECO: $net_name feed row at [format %.3f [expr {$feed_y / double($dbu)}]] um, strap at\
+    puts "Feed row metal: $net_name feed row at [format %.3f [expr {$feed_y / double($dbu)}]] um, strap at\
       [format %.3f [expr {$y / double($dbu)}]] um, [format %.3f [expr {$width / double($dbu)}]] um wide, [llength $pieces] pieces"
   }
 }
@@ -211,7 +211,7 @@ set cut_size [microns 0.032]
 set cut_pitch [microns 0.080]
 
 proc cut_via { columns } {
-  set name tnm_eco2_v6_1x$columns
+  set name tnm_v6_1x$columns
   set via [$::block findVia $name]
   if { $via != "NULL" } {
     return $via
@@ -307,7 +307,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "Grid ECO: [llength $new_straps] M6 strap pieces and $new_cuts rows of M6-M7 cuts added"
+puts "Feed row metal: [llength $new_straps] M6 strap pieces and $new_cuts rows of M6-M7 cuts added"
 
 # The new straps, for the search of the signal nets that they displace
 if { [info exists ::env(GRID_ECO_METAL)] } {
