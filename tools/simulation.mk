@@ -127,20 +127,17 @@ bench-runs:
 	exit $$status
 
 # LONG GROUP INGEST RATE
-# One run of 16 groups of 256 rows at N = 0, each group in a partition of its own, on the release 1.1
-# copy. The file list is the copy's RTL and models with the bench of the project's tb folder.
+# One run of 16 groups of 256 rows at N = 0, each group in a partition of its own.
 RATE_DIR ?= build/rate
 RATE_SEED ?= 1
 RATE_ARGS ?=
 
 .PHONY: rate-long-groups rate-long-groups-break
 
-rate-long-groups: eco-sources
+rate-long-groups:
 	mkdir -p $(RATE_DIR)
-	python3 -c 'import json, sys; \
-	  print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
-	  $(ECO_SRC) > $(RATE_DIR)/files.f
-	ls $(ECO_SRC)/tb/models/*.sv >> $(RATE_DIR)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(RATE_DIR)/files.f
+	ls tb/models/*.sv >> $(RATE_DIR)/files.f
 	echo tb/tnm_long_group_rate_tb.sv >> $(RATE_DIR)/files.f
 	$(POPPY) sim -f $(RATE_DIR)/files.f --top tnm_long_group_rate_tb --seed $(RATE_SEED) --threads 4 \
 	  --build-threads 4 $(RATE_ARGS) > $(RATE_DIR)/poppy.log 2>&1 || { tail -20 $(RATE_DIR)/poppy.log; exit 1; }
