@@ -1,8 +1,10 @@
 include = ["signoff/tnm.limits.toml", "signoff/tnm.power.toml"]
+name = "tnm"
 design = "design.json"
 # The timing audit of the 524 ports had not ended after 60 minutes at patience 3 (signoff-03).
 patience = 10
 
+# Each configuration of the block includes this file and names the corner of its power and ir checks.
 # A run may judge a saved copy of the layout: -D layout=FOLDER.
 [vars]
 layout = "build/flow/final"

@@ -1,0 +1,6 @@
+# The workload's power and IR drop at the typical corner. make signoff runs its power and ir checks
+# alone.
+include = ["signoff/tnm_layout.toml"]
+
+[power]
+corner = "TT"
