@@ -66,7 +66,7 @@
       "+test=one_run",
       "+test=all_survive",
       "+test=groups32",
-      "+test=seeds",
+      "+test=short_runs",
       "+test=cases",
       "+test=no_limit"
     ]

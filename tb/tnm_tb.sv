@@ -411,6 +411,60 @@ module tnm_tb;
     return group;
   endfunction
 
+  // A fresh group as above for one partition, its top bit fixed: a row 0 group (top bit 0) sorts before a row 1 group
+  // (top bit 1), so the two rows of a one-beat run stay in the rows they were given.
+  function automatic logic [31:0] fresh_group_half(int partition, logic [31:0] seed, bit upper);
+    logic [31:0] group;
+    forever begin
+      group = {upper, 31'($urandom())};
+      if (!used_groups.exists(group) && partition_of(group, seed) == partition) begin
+        break;
+      end
+    end
+    used_groups[group] = 1;
+    return group;
+  endfunction
+
+  // SHORT RUNS AT FULL RATE
+  // Every row is a group of its own, so every row survives at any N. Runs of one beat of two rows (tkeep 11, tlast):
+  // beat k puts row 0 in partition 2k mod 16 and row 1 in partition 2k + 1 mod 16, 128 beats, so every partition
+  // gets 16 runs of one row, 256 rows in all.
+  function automatic void one_beat_runs(tnm_tb_stimulus stimulus, logic [31:0] seed);
+    for (int beat = 0; beat < PARTITIONS * RUNS / 2; beat++) begin
+      stimulus.add(new_row(fresh_group_half((2 * beat) % PARTITIONS, seed, 0), random_key(0)));
+      stimulus.add(new_row(fresh_group_half((2 * beat + 1) % PARTITIONS, seed, 1), random_key(0)));
+      stimulus.end_run();
+    end
+  endfunction
+
+  // Runs of one row (tkeep 01, tlast): beat k puts its row in partition k mod 16. The default of 256 runs gives every
+  // partition 16 runs of one row.
+  function automatic void one_row_runs(tnm_tb_stimulus stimulus, logic [31:0] seed, int runs = PARTITIONS * RUNS);
+    for (int beat = 0; beat < runs; beat++) begin
+      stimulus.add(new_row(fresh_group(beat % PARTITIONS, seed), random_key(0)));
+      stimulus.end_run();
+    end
+  endfunction
+
+  // Both batches at N = 1 under seed, each opened by a configuration beat, the second beat closing the first batch.
+  // The caller closes the second.
+  function automatic void short_run_batches(tnm_tb_stimulus stimulus, logic [31:0] seed);
+    stimulus.configure(1, 1, seed);
+    one_beat_runs(stimulus, seed);
+    stimulus.configure(1, 1, seed);
+    one_row_runs(stimulus, seed);
+  endfunction
+
+  // A batch of short runs: no overflow, one row of each group in every partition, and every row kept.
+  function automatic void expect_short_runs(tnm_tb_batch batch, string name);
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      expect_that(batch.partition_rows[partition] == RUNS, $sformatf("%s: partition %0d must get %0d rows", name,
+                                                                     partition, RUNS));
+    end
+    expect_that(!batch.overflow && batch.rows_offered == PARTITIONS * RUNS && batch.survivors == PARTITIONS * RUNS,
+                $sformatf("%s: %0d rows must all survive without overflow", name, PARTITIONS * RUNS));
+  endfunction
+
   // Sends entries {run, group, rows}, each run in ascending group order.
   function automatic void emit_runs(tnm_tb_stimulus stimulus, logic [71:0] entries[$], int run_count, int key_range);
     int rows;
@@ -546,15 +600,19 @@ module tnm_tb;
     tnm_tb_stimulus stimulus;
     tnm_tb_batch balanced;
     tnm_tb_batch burst;
-    tnm_tb_batch worst;
-    logic [31:0] seeds[3];
+    tnm_tb_batch one_partition;
+    tnm_tb_batch one_beat;
+    tnm_tb_batch one_row;
+    logic [31:0] seeds[4];
     real drain;
+    real worst;
     seeds[0] = 32'h5EED_0017;
     seeds[1] = 32'h2F6B_91C7;
     seeds[2] = 32'hC0DE_0B0A;
+    seeds[3] = 32'h9ABC_DEF0;
 
     // Balanced batch at a balanced N, then balanced groups of 128 rows at N = 32 (the survivor burst), then one
-    // partition alone.
+    // partition alone, then runs of one beat of two rows and runs of one row over every partition.
     stimulus = new();
     stimulus.configure(2, 1, seeds[0]);
     balanced_batch(stimulus, seeds[0], 8, 1, RUNS, 1);
@@ -562,13 +620,16 @@ module tnm_tb;
     balanced_batch(stimulus, seeds[1], 128, RUNS, RUNS, 1);
     stimulus.configure(1, 1, seeds[2]);
     partition_batch(stimulus, seeds[2], 9, BANK_ROWS, 8, RUNS);
+    short_run_batches(stimulus, seeds[3]);
     stimulus.configure(1, 0, '0);
     send(stimulus);
     wait_drained();
 
     balanced = finished_batch(0);
     burst = finished_batch(1);
-    worst = finished_batch(2);
+    one_partition = finished_batch(2);
+    one_beat = finished_batch(3);
+    one_row = finished_batch(4);
     if (failed) begin
       return;
     end
@@ -577,15 +638,96 @@ module tnm_tb;
                   "the balanced batches must fill every bank");
     end
     expect_that(!balanced.overflow && !burst.overflow, "the balanced batches must not overflow");
-    expect_that(!worst.overflow && worst.partition_rows[9] == BANK_ROWS, "the worst batch must fill one bank");
+    expect_that(!one_partition.overflow && one_partition.partition_rows[9] == BANK_ROWS,
+                "the one-partition batch must fill one bank");
+    expect_short_runs(one_beat, "the batch of one-beat runs");
+    expect_short_runs(one_row, "the batch of one-row runs");
     print_engines(balanced);
     print_engines(burst);
     drain = (balanced.drain_rate() < burst.drain_rate()) ? balanced.drain_rate() : burst.drain_rate();
+    // The worst ingest shapes: one partition, runs of one beat over two partitions, and runs of one row, whose
+    // ceiling is the one row a beat that they offer.
+    worst = one_partition.ingest_rate();
+    if (one_beat.ingest_rate() < worst) begin
+      worst = one_beat.ingest_rate();
+    end
+    if (one_row.ingest_rate() < worst) begin
+      worst = one_row.ingest_rate();
+    end
     $display("FIGURE ingest_rows_per_cycle %.4f", balanced.ingest_rate());
     $display("FIGURE small_n_drain_rows_per_cycle %.4f", balanced.drain_rate());
     $display("FIGURE burst_drain_rows_per_cycle %.4f", burst.drain_rate());
     $display("FIGURE drain_rows_per_cycle %.4f", drain);
-    $display("FIGURE worst_ingest_rows_per_cycle %.4f", worst.ingest_rate());
+    $display("FIGURE one_partition_ingest_rows_per_cycle %.4f", one_partition.ingest_rate());
+    $display("FIGURE one_beat_runs_ingest_rows_per_cycle %.4f", one_beat.ingest_rate());
+    $display("FIGURE one_row_runs_ingest_rows_per_cycle %.4f", one_row.ingest_rate());
+    $display("FIGURE worst_ingest_rows_per_cycle %.4f", worst);
+  endtask
+
+  // SHORT RUNS AT FULL RATE
+  // Runs of one beat of two rows, then runs of one row, over every partition with ingest_tvalid and result_tready
+  // high throughout. Both must be taken at 0.95 rows a cycle or more.
+  localparam real SHORT_RUNS_RATE = 0.95;
+
+  task automatic test_short_runs();
+    tnm_tb_stimulus stimulus;
+    tnm_tb_batch one_beat;
+    tnm_tb_batch one_row;
+    logic [31:0] seed;
+    string slow;
+    int beat;
+    seed = 32'h9ABC_DEF0;
+    stimulus = new();
+    short_run_batches(stimulus, seed);
+    stimulus.configure(1, 0, '0);
+
+    // The beats are the intended ones: opening beat, 128 beats of two rows, a beat that closes and opens, 256 beats
+    // of one row, closing beat.
+    expect_that(stimulus.beats.size() == 3 + PARTITIONS * RUNS / 2 + PARTITIONS * RUNS, "short runs: beat count");
+    foreach (stimulus.beats[index]) begin
+      if (index == 0 || index == 1 + PARTITIONS * RUNS / 2 || index == stimulus.beats.size() - 1) begin
+        expect_that(stimulus.beats[index].user && stimulus.beats[index].data[6:0] == 1
+                    && stimulus.beats[index].data[8] == (index != stimulus.beats.size() - 1)
+                    && (index == stimulus.beats.size() - 1 || stimulus.beats[index].data[63:32] == seed),
+                    $sformatf("short runs: beat %0d must be a configuration beat", index));
+      end else if (index <= PARTITIONS * RUNS / 2) begin
+        beat = index - 1;
+        expect_that(!stimulus.beats[index].user && stimulus.beats[index].last && stimulus.beats[index].keep == 2'b11
+                    && partition_of(group_of(stimulus.beats[index].data[127:0]), seed) == (2 * beat) % PARTITIONS
+                    && partition_of(group_of(stimulus.beats[index].data[255:128]), seed) == (2 * beat + 1) % PARTITIONS,
+                    $sformatf("short runs: one-beat run %0d", beat));
+      end else begin
+        beat = index - 2 - PARTITIONS * RUNS / 2;
+        expect_that(!stimulus.beats[index].user && stimulus.beats[index].last && stimulus.beats[index].keep == 2'b01
+                    && partition_of(group_of(stimulus.beats[index].data[127:0]), seed) == beat % PARTITIONS,
+                    $sformatf("short runs: one-row run %0d", beat));
+      end
+    end
+    if (failed) begin
+      return;
+    end
+
+    send(stimulus);
+    wait_drained();
+    one_beat = finished_batch(0);
+    one_row = finished_batch(1);
+    if (failed) begin
+      return;
+    end
+    expect_short_runs(one_beat, "the batch of one-beat runs");
+    expect_short_runs(one_row, "the batch of one-row runs");
+    $display("FIGURE short_runs_one_beat_ingest_rows_per_cycle %.4f", one_beat.ingest_rate());
+    $display("FIGURE short_runs_one_row_ingest_rows_per_cycle %.4f", one_row.ingest_rate());
+    slow = "";
+    if (one_beat.ingest_rate() < SHORT_RUNS_RATE) begin
+      slow = $sformatf("runs of one beat of two rows at %.4f", one_beat.ingest_rate());
+    end
+    if (one_row.ingest_rate() < SHORT_RUNS_RATE) begin
+      slow = {slow, (slow == "") ? "" : ", ", $sformatf("runs of one row at %.4f", one_row.ingest_rate())};
+    end
+    if (slow != "") begin
+      fail($sformatf("short runs taken below %.2f rows a cycle: %s", SHORT_RUNS_RATE, slow));
+    end
   endtask
 
   // RESULT BACK-PRESSURE
@@ -1521,13 +1663,20 @@ module tnm_tb;
       "ready_random": test_ready_random();
       "reset": test_reset();
       "batches": test_batches();
-      "overflow": test_overflow();
+      // The bench has at most twelve runs, so the seeds test, which splits a crowded partition, shares the
+      // overflow run.
+      "overflow": begin
+        test_overflow();
+        next_test();
+        test_seeds();
+      end
       "limits": test_limits();
       "one_run": test_one_run();
       "all_survive": test_all_survive();
       "groups32": test_groups32();
       "cases": test_cases();
       "seeds": test_seeds();
+      "short_runs": test_short_runs();
       // The bench has at most twelve runs, so the N = 0 tests share one run with the limits.
       "no_limit": begin
         test_limits();
