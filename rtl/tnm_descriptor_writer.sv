@@ -136,8 +136,11 @@ module tnm_descriptor_writer (
     end
   end
 
-  // The queue never takes more runs than it has entries, and no run closes once the batch is closed.
+  // The queue never takes more runs than it has entries, a run closes only in a partition of the beat,
+  // and no run closes once the batch is closed.
   queue_not_overfilled: assert property (@(posedge clk) disable iff (!reset_n) count_next <= 4'(ENTRIES));
+  capture_in_beat: assert property (@(posedge clk) disable iff (!reset_n)
+    (capture & ~((16'd1 << partition0) | (16'd1 << partition1))) == '0);
   no_capture_after_close: assert property (@(posedge clk) disable iff (!reset_n) !((flush || (last_q != '0)) && (capture != '0)));
 
 endmodule
