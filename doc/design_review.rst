@@ -110,7 +110,8 @@ sign-off run that completed (signoff-03).
      - minor
      - Merge time ignored the two-row result port. With every row surviving, a merge takes 2,048
        cycles and the rate is 1.0, not 1.33.
-     - Merge time is max(largest engine share, survivors / 2).
+     - Merge time is at least max(largest engine share, survivors / 2, runs), where runs counts the
+       runs of all partitions, because the engines read one descriptor a cycle between them.
      - +test=all_survive
      - +test=all_survive
    * - R13
@@ -129,7 +130,9 @@ sign-off run that completed (signoff-03).
    * - R15
      - serious
      - The CRC is affine in its initial value. Groups that collide under one seed collide under all.
-     - The CRC is rotated right by seed bits 4:0 before bits 3:0 are taken.
+     - The CRC is rotated right by seed bits 4:0 before bits 3:0 are taken, which gives 32 hash
+       functions. Seeds that agree in bits 4:0 still put the same groups together, so a retry must
+       change those bits (Sialkota-TNM interface, section Host batch size).
      - The model's unit test that two seeds split colliding groups, and +test=seeds
      - +test=seeds
    * - S1
@@ -139,8 +142,8 @@ sign-off run that completed (signoff-03).
      - Fixed. The limit is computed with whole groups as the hashed unit and published against
        rows a group (384 rows at 128). Even small batches of large groups can overflow, and the
        seed can be changed.
-     - ``python3 model/batch_limit.py`` (the interface's host table) and +test=overflow with
-       randomly hashed multi-row groups
+     - The interface's host table, computed exactly and checked by simulation with
+       ``python3 model/batch_limit.py``, and +test=overflow with randomly hashed multi-row groups
      - +test=overflow
    * - S2
      - serious

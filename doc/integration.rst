@@ -127,8 +127,8 @@ cycles. It is the only reset, and ``clk`` is the only domain with a reset, so ea
 alone and no other instance sees it.
 
 Let edge R be the first rising edge of ``clk`` that samples ``rst_n`` high. The two-flop
-synchronizer releases the internal reset just after edge R+1, ``ingest_tready`` can be high in the
-following cycle, and the first beat can be taken at edge R+2. With ``scan_mode`` high the
+synchronizer releases the internal reset just after edge R+1. ``ingest_tready`` is high from the
+cycle after edge R+1, so a beat offered then is taken at edge R+2. With ``scan_mode`` high the
 synchronizer is bypassed, the internal reset follows ``rst_n``, and a beat can be taken at the first
 rising edge of ``scan_clk`` after the release.
 
@@ -174,9 +174,14 @@ Host batch size
 
 A partition takes 256 rows and 16 runs, and all rows of a group land in one partition. The host
 therefore sizes a batch of random groups by the rows a group has over all runs, from the table in
-Sialkota-TNM interface, section Host batch size. At one row a group the limit is about 3,360 rows,
-and at 128 rows a group it is 384. Large groups can overflow a small batch. A batch that ends with
-``result_tuser`` = 1 can be sent again with another seed, which splits a crowded partition.
+Sialkota-TNM interface, section Host batch size. The table holds only while every partition sees at
+most 16 input runs, so a batch can carry at most 16 partial lists that spread over all partitions.
+For example, 1,000 rows of one-row groups, far below the table's 3,358, overflow under every seed
+when they arrive as 20 partial lists that each reach every partition, because every partition then
+sees 20 runs.
+
+Large groups can overflow even a small batch. A batch that ends with ``result_tuser`` = 1 can be
+sent again under a new seed, whose bits 4:0 must change as the same interface section gives.
 
 Hand-off views
 ==============

@@ -5,8 +5,9 @@ Sialkota-TNM interface
 The block has two AXI4-Stream ports on one clock, an ingest stream that carries rows and in-band
 configuration, and a result stream that carries the surviving rows. It has no register interface.
 Everything a host sets travels as a configuration beat on the ingest stream. The design behind the
-ports is described in Sialkota-TNM plan. This document describes release 1.1. Section
-Differences from release 1.0 lists what release 1.0 does otherwise.
+ports is described in Sialkota-TNM plan. This document describes the current design, whose
+function is that of releases 1.1 and 1.2. Section Differences from release 1.0 lists what release
+1.0 does otherwise.
 
 Ports
 =====
@@ -192,7 +193,7 @@ Any accepted ingest beat with ``ingest_tuser`` = 1 is a configuration beat, what
      - 1 opens a new batch after the close
    * - 63:32
      - seed
-     - hash seed of the new batch
+     - hash seed of the new batch (see Partition hash)
    * - all others
      -
      - ignored
@@ -233,6 +234,35 @@ These are the only values a host can set. None of them can be read back.
      - a data row while no batch is open
      - the overflow of the next batch that opens, then cleared
 
+Partition hash
+==============
+
+Every row goes to the partition, and so to the bank, that its group id and the batch seed select:
+
+#. A CRC-32C (reflected polynomial 0x82F63B78, no final inversion) is taken over the four bytes of
+   the group id, least significant byte first. The seed is loaded as it is into the right-shifting
+   CRC register, so seed bit 0 meets group id bit 0. For a 32-bit id this is the same as 32 shifts
+   of a register loaded with seed XOR group id.
+#. The CRC is rotated right by seed bits 4:0.
+#. Bits 3:0 of the rotated CRC are the partition.
+
+For example, group id 0x12345678 under seed 0x9ABCDEF0 gives CRC 0x796AB9A9, rotated by 16 to
+0xB9A9796A, so the row goes to partition 10.
+
+The CRC is affine in the seed, and the rotation depends on seed bits 4:0 alone. There are therefore
+32 hash functions, one for each value of bits 4:0, and the other seed bits only renumber the
+partitions. Two seeds whose bits 4:0 differ by d (modulo 32) relate as follows:
+
+* At d = 0 the seeds put exactly the same groups together. For example, 20 groups of 16 rows that
+  all hash to one partition under seed S overflow it, and they overflow again with the same 64 rows
+  dropped under S + 32, S + 0x10000, S XOR 0xFFFFFFE0 or any seed that differs from S only above
+  bit 4.
+* At d = 1, 2 or 3 (or 31, 30 or 29) the two partition numbers share 3, 2 or 1 of their four CRC
+  bits, so the groups of one partition under the first seed fall into at most 2, 4 or 8 partitions
+  under the second.
+* At d = 4 to 28 the second seed takes four CRC bits that the first did not use, and a crowded
+  partition is hashed afresh.
+
 Batches
 =======
 
@@ -243,10 +273,11 @@ are still inside the block.
 
 From the cycle after the closing configuration beat is accepted, ``ingest_tready`` is low until
 after the last result beat of that batch has been accepted. The number of cycles depends on the
-merge and is not fixed. Let edge L be the edge that accepts the last result beat. The block marks
-the beat taken after edge L and signals the end of the merge after edge L+1, and ``ingest_tready``
-may be high from the cycle after edge L+2. The earliest beat of the new batch, if the closing beat
-opened one, is therefore taken at edge L+3.
+batch and on ``result_tready``. Sialkota-TNM plan, section Throughput and merge time, bounds the
+close and gives the least time of the merge. Let edge L be the edge that accepts the last result
+beat. The block marks the beat taken after edge L and signals the end of the merge after edge L+1,
+and ``ingest_tready`` is high from the cycle after edge L+2. The earliest beat of the new batch, if
+the closing beat opened one, is therefore taken at edge L+3.
 
 The result of a batch holds, for every group, its first min(N, rows) rows in key order, or all its
 rows when N is 0, where dropped rows never count. Rows with equal group and key leave in ingest order (the earlier run
@@ -276,9 +307,9 @@ empties every queue and clears every item of the configuration state. The bank c
 are never read again.
 
 Let edge R be the first rising edge of ``clk`` that samples ``rst_n`` high. The internal reset is
-released just after edge R+1. ``ingest_tready`` may be high from the cycle after edge R+1. The
-earliest beat that can be accepted is therefore taken at edge R+2. Both stream neighbours reset with
-``rst_n``, so a beat held by the source through the reset is offered again as a new transfer.
+released just after edge R+1. ``ingest_tready`` is high from the cycle after edge R+1, so a beat
+offered then is taken at edge R+2. Both stream neighbours reset with ``rst_n``, so a beat held by
+the source through the reset is offered again as a new transfer.
 
 With ``scan_mode`` high the synchronizer is bypassed and the internal reset follows ``rst_n``, so
 the first beat after release can be taken at the first rising edge of ``scan_clk``. Every clock gate
@@ -298,7 +329,10 @@ Outcomes where requests meet
        different cycles. Row 1 waits at least one cycle in the store.
    * - rows for a bank that is busy
      - They wait in the staging store and are written in admission order at consecutive addresses.
-       ``ingest_tready`` falls only when the store and the skid queue fill. Nothing is lost.
+       Nothing is lost. A full store holds admission (see ``ingest_tready`` low).
+   * - one beat closing runs in two partitions
+     - Both closed runs enter the descriptor queue in the same cycle, row 0's first, and are written
+       one a cycle. A full queue holds admission (see ``ingest_tready`` low).
    * - two banks with waiting rows and one free port
      - The bank with the older head row is written first.
    * - configuration beat inside a run
@@ -318,7 +352,21 @@ Outcomes where requests meet
      - Every row of that run and of later runs in that partition is dropped, and overflow is set. The
        first 16 runs are merged.
    * - ``ingest_tready`` low
-     - The source holds its beat. Content and order are unchanged.
+     - The source holds its beat, and content and order are unchanged. ``ingest_tready`` is low only
+       in these cases:
+
+       * while the internal reset is asserted, from the fall of ``rst_n`` until edge R+1 (see
+         Reset),
+       * from the cycle after a configuration beat that closes a batch is accepted until edge L+2
+         (see Batches),
+       * in the cycle after one that leaves more than two beats in the four-beat skid queue behind
+         the port register.
+
+       The skid queue fills only while the write scheduler admits no beat. Outside the close and
+       the merge, the scheduler admits none in the cycle after one that leaves a half of the
+       staging store (32 entries for row 0, 32 for row 1) without a free entry, or fewer than two
+       of the descriptor queue's eight entries free. Data beats that arrive with no batch open are
+       dropped ahead of the skid queue and never fill it.
    * - ``result_tready`` low
      - The block holds its beat, and the engines stall behind their survivor FIFOs. Nothing is lost
        or repeated.
@@ -345,7 +393,8 @@ Outcomes where requests meet
      - Cannot occur, since the banks are written only between batches' merges. The bank gives the
        write priority.
    * - several engines reading descriptors
-     - One is granted a cycle, in round-robin order. Not visible at the ports.
+     - One is granted a cycle, in round-robin order. At the ports this shows only in the merge
+       time (Sialkota-TNM plan, section Throughput and merge time).
    * - several engines offering rows to the result unit
      - Up to two are taken a cycle, in round-robin order. The order across groups is free.
 
@@ -368,8 +417,19 @@ batch seed. ``ingest_tvalid`` and ``result_tready`` stay high.
      - rows accepted per cycle from the first to the last data beat of the balanced batch
      - at least 1.95
    * - ``worst_ingest_rows_per_cycle``
-     - the same for a batch whose 256 rows (in 16 runs) all hash to one partition
+     - the lowest of the next three figures, each measured as above on its own batch
      - at least 0.95
+   * - ``one_partition_ingest_rows_per_cycle``
+     - 256 rows in 16 runs of 16 rows, all hashing to one partition
+     - reported
+   * - ``one_beat_runs_ingest_rows_per_cycle``
+     - 128 runs of one beat (``tkeep`` 11, ``tlast`` 1), beat k's rows in partitions 2k and
+       2k + 1 (modulo 16)
+     - reported
+   * - ``one_row_runs_ingest_rows_per_cycle``
+     - 256 runs of one row (``tkeep`` 01, ``tlast`` 1), beat k's row in partition k (modulo 16). At
+       one row a beat, 1.00 is also its ceiling.
+     - reported
    * - ``drain_rows_per_cycle``
      - rows leaving each engine's tree per cycle, from its first to its last row of the batch,
        averaged over engines. Measured on the balanced batch at a small N and on a second balanced
@@ -377,9 +437,27 @@ batch seed. ``ingest_tvalid`` and ``result_tready`` stay high.
        survive in both. The lower value is printed.
      - at least 0.95
 
+In both batches of short runs every row is a group of its own, and every partition gets 16 runs of
+one row.
+
 The N = 32 batch is the survivor burst case. Every engine meets the first 32 rows of its groups at
 the same time, and the survivor FIFOs must keep the trees running while the port takes two rows a
-cycle.
+cycle. Both balanced batches give every partition 16 rows from each run, more than the 5 that keep
+the trees at one row a cycle (Sialkota-TNM plan, section Throughput and merge time).
+
+The balanced batch reaches 2 rows a cycle because none of its beats closes more than one run. A run
+closes the previous run in every partition that it reaches, and the descriptor queue writes one
+closed run a cycle. A beat closes two runs only when its row 0 is a group with a single row in the
+run and both rows start runs, in two partitions. For evenly hashed groups, ingest therefore depends
+on the runs as follows:
+
+* Runs whose groups have at least two rows each in the run are never held by the descriptor queue,
+  whatever their length.
+* Runs of one-row groups spread over all 16 partitions close 16 runs each, so they must be at least
+  16 beats (32 rows) long for 2 rows a cycle on average. When the first 8 beats of every run each
+  start runs in two new partitions, admission also waits 3 cycles a run, and runs of L beats are
+  taken at about 2L / (L + 3) rows a cycle (1.95 from 117 beats).
+* Runs of one beat over two partitions close two runs every beat and are taken at one row a cycle.
 
 Host batch size
 ===============
@@ -387,12 +465,17 @@ Host batch size
 The hashed unit is the whole group, because all rows of a group go to one partition. A partition
 overflows at more than 256 rows or more than 16 runs. The table gives, for each number of rows a
 group has over all its runs, the largest batch whose chance of overflow stays under 1% when group
-ids hash uniformly. It was made by ``python3 model/batch_limit.py`` (20,000 trials for each line,
-with a fixed random seed, about 25 seconds).
+ids hash uniformly.
 
-The model assumes runs of 8 rows a group. A batch with groups of G rows is max(1, G/8) input runs,
+The table assumes runs of 8 rows a group. A batch with groups of G rows is max(1, G/8) input runs,
 and every run carries its share of every group. Run counts are the number of distinct input runs
-that touch a partition, so several groups of one run count as one run there.
+that touch a partition, so several groups of one run count as one run there. Every partition that
+gets a group thus holds max(1, G/8) runs, which stays within 16 up to G = 128, and it overflows
+exactly when it gets more than c = floor(256/G) groups. The chance that k groups hashed uniformly
+leave every partition at c groups or fewer is k!/16^k times the coefficient of x^k in
+(1 + x + x^2/2! + ... + x^c/c!)^16. The table is computed exactly from it, and its last column is
+the chance of overflow at the size given. ``python3 model/batch_limit.py`` estimates the same table
+by simulation (20,000 trials a line), which gives sizes up to three groups larger.
 
 .. list-table::
    :header-rows: 1
@@ -404,59 +487,61 @@ that touch a partition, so several groups of one run count as one run there.
      - Overflow at that size
    * - 1
      - 1
-     - 3,361
-     - 3,361
-     - 0.995%
+     - 3,358
+     - 3,358
+     - 0.993%
    * - 2
      - 1
-     - 3,088
-     - 1,544
-     - 0.970%
+     - 3,086
+     - 1,543
+     - 0.978%
    * - 4
      - 1
-     - 2,740
-     - 685
-     - 0.980%
+     - 2,736
+     - 684
+     - 0.985%
    * - 8
      - 1
      - 2,296
      - 287
-     - 0.975%
+     - 0.947%
    * - 16
      - 2
-     - 1,808
-     - 113
-     - 0.980%
+     - 1,792
+     - 112
+     - 0.960%
    * - 32
      - 4
      - 1,248
      - 39
-     - 0.875%
+     - 0.883%
    * - 64
      - 8
      - 768
      - 12
-     - 0.720%
+     - 0.832%
    * - 128
      - 16
      - 384
      - 3
-     - 0.325%
+     - 0.391%
    * - 256
      - 32
      - none
      - 0
      - 100% for one group
 
-For a group size between two lines, the host uses the line of the larger size. The figures move by
-a few rows with the random seed.
+For a group size between two lines, the host uses the line of the larger size.
 
 Hashing whole groups can leave even a small batch overflowing when groups are large. At 128 rows a
-group a bank holds two groups, and a batch of 3,200 rows (25 groups) overflows in about 99.9% of
-cases, and three groups is the limit. A group of 256 rows in runs of 8 spans 32 runs and overflows
-its partition alone. A batch whose last beat reports overflow can be sent again with another seed,
-which hashes the groups by a different function and splits a crowded partition. Batches whose group
-ids are picked to hash evenly under the seed can fill all 4,096 rows.
+group a bank holds two groups, and a batch of 3,200 rows (25 groups) overflows in 99.9% of cases,
+and three groups is the limit. A group of 256 rows in runs of 8 spans 32 runs and overflows its
+partition alone.
+
+A batch whose last beat reports overflow can be sent again under a new seed whose bits 4:0 differ
+from the old seed's by 4 to 28 (modulo 32), so that a crowded partition is hashed afresh (see
+Partition hash). Batches whose group ids are picked to hash evenly under the seed can fill all 4,096
+rows.
 
 Differences from release 1.0
 ============================

@@ -27,10 +27,12 @@ single-port and hold one batch.
 #. The write scheduler admits the beat, gives each row its bank address (the partition's row count)
    and either passes it straight to a write port or keeps it in the 64-row staging store. Two write
    ports (A and B) reach the 16 banks, one row each a cycle, never to the same bank.
-#. At every run end in a partition, the scheduler writes a run descriptor (start, length) into the
+#. A row that opens a new run in a partition closes the run before it there. The closed run's
+   descriptor (start, length) waits in an eight-entry queue, which writes one a cycle into the
    descriptor SRAM at address {partition, run}.
-#. A configuration beat closes the batch. The scheduler drains the store, writes the last
-   descriptors and hands the batch to the batch control, which starts the engines.
+#. A configuration beat closes the batch. The scheduler empties the descriptor queue and the
+   staging store, writes the last run of every partition and hands the batch to the batch control,
+   which starts the engines.
 #. Each engine merges the partitions it owns, one after another, truncates each group to N rows
    (N = 0 keeps them all) and offers the survivors to the result unit through its survivor FIFO.
 #. The result unit packs up to two rows a beat and ends the batch with exactly one beat that has
@@ -53,16 +55,19 @@ dropped row sets the orphan flag, which the next opening configuration beat carr
 Partitioner (``tnm_partitioner``)
 ---------------------------------
 
-One valid/ready stage. For each row it computes CRC-32C (reflected polynomial 0x82F63B78) over the
-four bytes of the group id, least significant byte first, with the seed as initial value and no
-final inversion. The partition is bits 3:0 of the CRC rotated right by seed bits 4:0. Both rows are
-hashed whatever ``tkeep`` says.
+One valid/ready stage that hashes the group id of both rows, whatever ``tkeep`` says. The hash, a
+seeded CRC-32C rotated by seed bits 4:0, is defined with a worked value in Sialkota-TNM interface,
+section Partition hash. The CRC is linear in seed XOR group id, so each partition bit is the parity
+of the group id under a mask, XORed with the parity of the seed under the same mask. The four masks
+are the rows of the CRC matrix that seed bits 4:0 select. Masks and seed parities depend on the seed
+register alone, so only the masked parities of the two group ids depend on the incoming beat.
 
-The CRC is affine in its initial value. A seed alone would only relabel the partitions, and groups
-that collide under one seed would collide under all. The rotation makes each seed a different linear
-function of the group, which lets a host change the seed to split a crowded partition. The seed
-register (reset 0) loads from an opening configuration beat when that beat passes the stage. Rows
-that entered before it keep the old seed.
+Without the rotation the seed would only XOR a constant into the partition number, and groups that
+collide under one seed would collide under all. With it, seed bits 4:0 choose one of 32 linear
+functions of the group, and the other seed bits only renumber the partitions. What that means for a
+host that changes the seed is given in the same interface section. The seed register (reset 0) loads
+from an opening configuration beat when that beat passes the stage. Rows that entered before it keep
+the old seed.
 
 Write scheduler (``tnm_write_scheduler``)
 -----------------------------------------
@@ -73,28 +78,40 @@ Admission takes at most one beat a cycle, in stream order. Per partition it keep
 257th of its partition, and every row of a 17th or later run, is dropped and sets the batch's
 overflow flag. A dropped row is never written.
 
-The staging store holds 64 rows as 16 linked per-bank queues with a free list. A beat is admitted
-when two entries are free, or when its rows bypass the store. Each cycle the two banks with the
-oldest head rows are popped onto write ports A and B. A row admitted in the current cycle is younger
-than every stored row, and row 0 of a beat is older than row 1. A new row bypasses the store when
-its bank has no stored row and a port is free. The ports are registers
-(``write_a_valid``, ``write_a_bank``, ``write_a_address``, ``write_a_data`` and the same for B),
-valid for one cycle a write.
+The staging store holds 64 rows as 16 linked per-bank queues with a free list. Row 0 of a beat is
+held in the lower 32 entries and row 1 in the upper 32, so that no entry needs a choice of inputs.
+Each cycle the two banks with the oldest head rows are popped onto write ports A and B. A row
+admitted in the current cycle is younger than every stored row, and row 0 of a beat is older than
+row 1. A new row bypasses the store when its bank has no stored row and a port is free. The ports
+are registers (``write_a_valid``, ``write_a_bank``, ``write_a_address``, ``write_a_data`` and the
+same for B), valid for one cycle a write.
 
 Oldest-first popping keeps a single row from waiting behind a long queue of another bank, which is
 what gives the latency bound below. Longest-queue-first popping had let such a row wait 51 cycles.
 
-A partition's run closes when a new run starts in it or when the batch closes. Its descriptor
-{length[8:0], start[7:0]} goes out on ``descriptor_write_valid``, ``descriptor_write_address`` and
-``descriptor_write_data``, at most one a cycle, from per-partition pending registers served round
-robin. A row that would close a run whose previous descriptor is still pending waits.
+A partition's run closes when an accepted row opens the next run in it. The closed run's
+descriptor (partition, run index, length[8:0] and start[7:0]) enters the descriptor queue, which
+has 8 entries. A beat closes at most two runs, one in each row's partition, and both enter in the
+same cycle, row 0's first. Each cycle the oldest entry goes out on ``descriptor_write_valid``,
+``descriptor_write_address`` ({partition, run}) and ``descriptor_write_data`` ({length, start}).
+The last run of each partition is written at the close, as described below.
 
-When the closing configuration beat reaches admission, admission stops, the store drains and the
-open runs get their descriptors. Then ``batch_closed`` pulses for one cycle with ``batch_overflow``
-and ``batch_n``. The scheduler waits for ``merge_done`` before it applies the beat's opening part
-(counts cleared, new N, overflow set to ``beat_orphan``). A configuration beat that only opens a
-batch is applied at once. The run counts (``run_count``, 5 bits a partition) are registers, stable
-from ``batch_closed`` until ``merge_done``.
+The scheduler's ``in_ready`` is a register, because the next beat is not known when it is set. In
+an open batch, or with no batch open, it is high only if after the current cycle the store has a
+free entry in each half and the descriptor queue has at least two free entries, which is all that
+one beat can need. A stream that closes two runs with every beat is therefore admitted at one beat
+every other cycle, the rate at which the queue empties. While admission waits, the partitioner
+stage and then the skid queue fill, and ``ingest_tready`` falls. Sialkota-TNM interface, section
+Outcomes where requests meet, lists every case in which it is low.
+
+When the closing configuration beat reaches admission, admission stops. The descriptor queue empties
+first. Then the last run of every partition that has runs is written, one a cycle, lowest partition
+first, with its descriptor read straight from the admission counts, which no longer change. The
+store drains at the same time. When both are done, ``batch_closed`` pulses for one cycle with
+``batch_overflow`` and ``batch_n``. The scheduler waits for ``merge_done`` before it applies the
+beat's opening part (counts cleared, new N, overflow set to ``beat_orphan``). A configuration beat
+that only opens a batch is applied at once. The run counts (``run_count``, 5 bits a partition) are
+registers, stable from ``batch_closed`` until ``merge_done``.
 
 Banks (``tnm_bank``, 16)
 ------------------------
@@ -164,8 +181,8 @@ Three states: idle, merging and flushing. On ``batch_closed`` it latches ``merge
 ``merge_overflow``, waits 4 cycles for the last bank and descriptor writes to land, pulses
 ``engine_start`` and raises ``merging``. On ``last_sent`` it returns to idle and pulses
 ``merge_done`` from a register, one cycle later. Counted from the edge that accepts the last result
-beat (L), ``merge_done`` is high after edge L+1, ``ingest_tready`` can be high after edge L+2, and
-the first beat of the next batch is taken at edge L+3 at the earliest.
+beat (L), ``merge_done`` is high after edge L+1, ``ingest_tready`` is high from the cycle after edge
+L+2, and the first beat of the next batch is taken at edge L+3 at the earliest.
 
 Pipeline and latency
 ====================
@@ -319,8 +336,8 @@ the logic behind it is in reset, from the moment ``rst_n`` falls.
 A reset does the following:
 
 * drops the batch in flight, ingest and merge alike,
-* empties every queue (skid queue, staging store, leaf buffers, tree, survivor FIFOs, result skid
-  buffer),
+* empties every queue (skid queue, staging store, descriptor queue, leaf buffers, tree, survivor
+  FIFOs, result skid buffer),
 * clears all control state (no batch open, seed 0, counts, overflow and orphan flags, batch
   control idle, engines done),
 * keeps the bank and descriptor SRAM contents, which are never read again because the run counts
@@ -903,9 +920,24 @@ machine, and only 2 engines do. ``ENGINES`` = 2 is set.
 Throughput and merge time
 -------------------------
 
-Ingest takes 2 rows a cycle for uniformly hashed groups and 1 when every row goes to one bank. Each
-engine's tree gives one row a cycle and the result port carries two, so merging a batch takes
-max(largest engine share, survivors / 2) cycles.
+Ingest takes 2 rows a cycle for evenly hashed groups, as long as the runs close no faster than the
+descriptor queue writes them. Sialkota-TNM interface, section Throughput figures, gives the runs
+for which that holds. Three legal inputs are taken at about one row a cycle, each for its own
+reason:
+
+* every row in one partition, because its bank writes one row a cycle once the staging store is
+  full,
+* runs of one beat whose two rows go to two partitions, because every beat closes two runs and the
+  descriptor queue writes one a cycle, so a beat is admitted every other cycle,
+* runs of one row, because a beat then carries one row.
+
+The testbench takes ``worst_ingest_rows_per_cycle`` as the lowest rate of the three.
+
+Each engine's tree gives one row a cycle while its leaves are fed, and the result port carries two.
+Every run of every partition takes one descriptor read before its rows can be read, and the
+descriptor store answers one read a cycle for all engines together. Merging a batch therefore takes
+at least max(largest engine share, survivors / 2, runs) cycles, where runs counts the runs of all
+partitions, at most 256.
 
 .. list-table::
    :header-rows: 1
@@ -932,30 +964,58 @@ max(largest engine share, survivors / 2) cycles.
      - 1.00
 
 The rates are rows a cycle against the channel's 2. With every row surviving, the port sets the time
-(2,048 cycles) at any ``ENGINES``. The close and start add some tens of cycles (store drain,
-descriptor writes, the 4-cycle wait, the first descriptor reads and the tree fill), which the table
-leaves out. The figures that the testbench measures are defined in Sialkota-TNM interface, section
-Throughput figures.
+(2,048 cycles) at any ``ENGINES``. The balanced batch has 256 runs, fewer than the largest share at
+any ``ENGINES``.
+
+A leaf asks for the descriptor of its next run only when it takes up the current one, and the answer
+is loaded 4 cycles later, so a leaf starts a new run at most every 5 cycles. The trees therefore
+give one row a cycle when every run of every partition has at least 5 rows, as in the balanced
+batch, whose partitions get 16 rows from each run. Shorter runs drain slower. A leaf then gives at
+most r rows in 5 cycles from runs of r rows, and all engines together take at most one run a cycle.
+
+The table leaves out the close and the start of the merge. We bound both from the edge at which the
+scheduler admits the closing configuration beat. That edge comes 3 edges after the port takes the
+beat, or later while beats ahead of it wait for the store or the descriptor queue.
+
+* The descriptor queue then holds at most 6 closed runs, because admission kept two entries free,
+  and it writes one a cycle. The last runs of up to 16 partitions follow, one a cycle. With 3
+  cycles of sequencing, ``batch_closed`` is high at most 25 cycles after the edge.
+* The staging store then holds at most 62 rows, 31 in each half, because admission kept an entry
+  free in each. It writes at least one row a cycle, so ``batch_closed`` is high at most 63 cycles
+  after the edge.
+* The engines start 5 cycles after ``batch_closed``, at most 68 cycles after the edge.
+* A tree gives its first row only when every leaf that has a run holds a row. One descriptor
+  read and one bank read take a row to the port 16 cycles after the engine start. Until the last
+  leaf's row arrives, the descriptor store grants one read a cycle, each for another run, and the
+  engine's bank reads go to the other leaves and the 11 tree nodes off that leaf's path, at most
+  71 of them (4 for each other leaf). The first result row therefore leaves at most runs + 86
+  cycles after the engine start.
+
+From the admission of the closing beat to the first result row, the close and the start thus take
+at most runs + 154 cycles, 410 with 256 runs. The figures that the testbench measures are defined
+in Sialkota-TNM interface, section Throughput figures.
 
 Long groups in one run set the ingest rate, whatever N is. A group's rows in a run all go to one
 bank, which writes one a cycle, so a group of more than about 64 rows a run fills the staging store
 and admission falls to a beat every other cycle until it drains. A cycle model of the store (review
 C1) gave 2.00 rows a cycle up to 64 rows a group and run, 1.94 at 128, 1.45 at 200 and 1.32 at 256.
-At 256 rows the rate is measured (rate-01): a batch of 16 groups of 256 rows, one a partition, in
-one run at N = 0, is ingested at 1.322 rows a cycle (3,098 cycles) and merged in 2,141 cycles after
-the closing beat, 5,240 cycles and 0.78 rows a cycle in all. The figures at 128 and 200 rows stay
-estimates of the model. The merge is set by the engines' share of 2,048 rows, which every row of the
-batch passes through the tree whatever N is, so keeping every row costs no merge time here. The same
-batch took one cycle less on the 1.0 RTL.
+At 256 rows the rate is measured (rate-02): a batch of 16 groups of 256 rows, one a partition, in
+one run at N = 0, is ingested at 1.322 rows a cycle (3,098 cycles). Its last row leaves 2,141
+cycles after the closing beat, and the ``result_tlast`` beat follows two cycles later. From the
+first data beat to the last row the batch takes 5,240 cycles, 0.78 rows a cycle. The engines'
+share of 2,048 rows sets the merge, since every row of the batch passes through the tree whatever N
+is, so keeping every row costs no merge time here. The rest of the 2,141 cycles is the close, behind
+a full staging store, and the start, within the bounds above. Such a batch closes no run before its
+closing beat, so the descriptor queue does not limit its ingest. The same batch took one cycle less
+on the 1.0 RTL. The figures at 128 and 200 rows stay estimates of the model.
 
 Batch size for random groups
 ----------------------------
 
 The hashed unit is the group, not the row, because all rows of a group go to one partition. A bank
-holds 256 rows and 16 runs. The usable batch therefore falls with the rows a group has over all
-runs, from about 3,360 rows at one row a group to 384 rows at 128. A group of 256 rows in runs of 8
-spans 32 runs and overflows alone. The host guidance and the model that gives it are in Sialkota-TNM
-interface, section Host batch size.
+holds 256 rows and 16 runs. The usable batch of random groups therefore falls as the rows a group
+has over all runs grow, and a group of 256 rows in runs of 8 spans 32 runs and overflows alone. The
+host guidance and its exact computation are in Sialkota-TNM interface, section Host batch size.
 
 Floorplan
 =========
