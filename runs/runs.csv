@@ -71,3 +71,6 @@ rt-02,2026-12-24,routing,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off routing check on t
 ci-10,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone of aabf892 with the seeded 1.1 proof and the routing check in its own run beside niced checks: passed in 26 min 24 s with the machine to itself; ECO layout equals release-04
 drc-05,2026-12-24,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seeds 8 9 10 11 on the 1.2 layout: all pass with no rule outside the stock set; with the seven earlier draws 512 of 861 windows judged; bank row 100 of 369
 ci-11,2026-12-24,ci,2,not kept,not kept,n/a,n/a,n/a,n/a,0,CI on a clean clone of bdde6c6: passed in 27 min 3 s with the machine to itself; ECO layout equals release-04
+route-15,2026-12-25,route,2,135560,24787,11.8,0,7.5,0,0,whole flow on the tree at 2bd0acb (1.1 function and the descriptor queue) with the 1.2 feed-row metal drawn with the grid; ECO stage passed it through; DEF md5 86e41fc5
+rate-02,2026-12-25,bench,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,long-group rate bench on the descriptor queue's RTL: 1.322 rows a cycle and 2141 cycles to the last row as in rate-01; tlast 2 cycles later; both faulty runs fail
+ci-12,2026-12-25,ci,2,135560,24787,11.8,0,7.5,0,0,CI on a clean clone of 533110d with the layout built from the tree: passed in 45 min 33 s beside two sign-off runs; layout equals route-15
