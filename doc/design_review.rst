@@ -133,8 +133,9 @@ sign-off run that completed (signoff-03).
      - The CRC is rotated right by seed bits 4:0 before bits 3:0 are taken, which gives 32 hash
        functions. Seeds that agree in bits 4:0 still put the same groups together, so a retry must
        change those bits (Sialkota-TNM interface, section Host batch size).
-     - The model's unit test that two seeds split colliding groups, and +test=seeds
-     - +test=seeds
+     - The model's unit test that two seeds split colliding groups, and the seeds test, which runs
+       inside +test=overflow
+     - +test=overflow
    * - S1
      - serious
      - The host limit of about 3,300 rows hashed rows one by one. At 128 rows a group (16 runs of
@@ -199,7 +200,7 @@ table. The runs named are those of the patched bench (Sialkota-TNM interface giv
        group. The rate bench (``make rate-long-groups``) measures 1.322 rows a cycle at 256 rows a
        group and 0.78 for the batch, which the plan and the interface now state; the figures at 128
        and 200 rows stay estimates.
-     - +test=no_limit_batches, rate-01
+     - +test=no_limit_batches, rate-01, rate-02
    * - C2
      - minor
      - A host writes N = 128 in the low byte. The field is bits 6:0, so 1.1 reads N = 0 and returns
@@ -220,7 +221,8 @@ table. The runs named are those of the patched bench (Sialkota-TNM interface giv
      - Release 1.1 change referred to a section on the ECO's size that the plan did not have, so the
        cells that the ECO touches were never derived.
      - Added: Sialkota-TNM plan, section ECO size, with the goals of the ECO's configuration.
-     - The ECO's run records and the goals check of the ECO's configuration
+     - The 1.1 ECO's run records and the goals check of its sign-off configuration, which run at
+       commit d24ecb0
      - eco1-02
 
 Cases found sound: groups of 65, 128, 200 and 256 rows in one partition at N = 0 (the term N = 0
@@ -306,7 +308,7 @@ against release-03, endpoint by endpoint.
        its own. After 1.2 the chip has 2.3 mV left on VDD at SS within 3%.
      - The specification's limit is the block's own drop from its feed points. The integration notes
        now give the block's drop at SS, TT and FF, so that the chip's budget adds its own on top.
-     - ``doc/integration.rst``
+     - Sialkota-TNM integration notes, section Power
      -
    * - G6
      - minor

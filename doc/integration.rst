@@ -73,7 +73,7 @@ from signoff-04, one corner at a time (``runs/clocks.rst``). Each arrival is the
 and late arrival with the 5% derates, which is the arrival that the port budgets count from.
 
 ======  =======================  =====================  ==============  ====================
-Corner  Register mean (ps)       Register skew (ps)     SRAM pins (ps)  SRAM lead (ps)
+Corner  Register mean (ps)       Register skew (ps)     SRAM pins (ps)  SRAM advance (ps)
 ======  =======================  =====================  ==============  ====================
 SS      445.0                    41.6                   353.0 to 398.1  49.0 to 106.3
 TT      321.5                    36.8                   256.4 to 292.1  34.6 to 75.7
@@ -81,10 +81,10 @@ FF      251.2                    34.8                   200.4 to 236.2  23.3 to 
 ======  =======================  =====================  ==============  ====================
 
 The 17 SRAMs are clocked early on purpose. Each has its own buffer, fed from a net of the upper
-tree, so that every SRAM is clocked ahead of the registers that drive its
-inputs by the lead above. This gives the 50 ps of hold that the SRAM models ask for without delay
-buffers. The lead is smallest at g_bank[2] and g_bank[7] and largest at g_bank[12]. The SRAMs have no
-path to or from the chip, so the chip does not see the lead.
+tree, so that every SRAM is clocked ahead of the registers that drive its inputs by the advance
+above. This gives the 50 ps of hold that the SRAM models ask for without delay buffers. The advance
+is smallest at g_bank[2] and g_bank[7] and largest at g_bank[12]. The SRAMs have no path to or from
+the chip, so the chip does not see the advance.
 
 The chip must balance the following:
 
@@ -119,6 +119,12 @@ The port registers stay within 11.0 ps (SS), 9.3 ps (TT) and 9.9 ps (FF) of the 
    * - every input
      - driven as by a ``BUFx2_ASAP7_75t_R``, with 4 fF of load on every port
 
+Inside the block the worst hold slack is +4.4 ps at FF (release 1.3, signoff-07), with the block's
+own 8 ps of hold uncertainty and 5% OCV. The hand-off Liberty views carry only the arcs at the
+ports, so the chip does not see this margin. A chip that signs off hold with a larger uncertainty or
+derate, or at a faster corner, must time the block's own paths again with its netlist and
+parasitics.
+
 Reset
 =====
 
@@ -152,10 +158,11 @@ Scan
 ====
 
 Every flop except the two of the reset synchronizer is a scan flop. The 16 chains run from
-``scan_in[i]`` to ``scan_out[i]`` and were stitched by location in layout. In route-14 they hold
-39,278 flops (``make scan-shift`` in the release run): chains 0 to 13 hold 2,455 flops and chains 14 and 15 hold 2,454. Chains 0 to 13 invert
-from input to output, and chains 14 and 15 do not. A load takes 2,455 shifts, about 25 us at
-100 MHz.
+``scan_in[i]`` to ``scan_out[i]`` and were stitched by location in layout. In route-15, the layout
+of release 1.3, they hold 39,148 flops, 2,446 or 2,447 a chain, and the scan shift simulation passes
+through all 16. A load takes 2,447 shifts, about 25 us at 100 MHz. On route-14 chains 0 to 13
+inverted from input to output and chains 14 and 15 did not. The inversion of each chain has not
+been recorded for route-15.
 
 =======  =============  ===========  ==================================================
 Mode     ``scan_mode``  ``scan_en``  Use
@@ -186,9 +193,10 @@ sent again under a new seed, whose bits 4:0 must change as the same interface se
 Hand-off views
 ==============
 
-``make views`` writes the block's views to ``build/views/``. It takes them from the routed database
-(``6_final.odb``) and the merged GDS as they stand, so the flow is not run again, and it takes two
-to three minutes.
+``make views`` writes the views of the delivered layout, that of release 1.3 (route-15), to
+``build/views/``. It takes them from the flow's routed database
+(``build/flow/results/asap7/tnm/base/6_final.odb``) and merged GDS (``build/flow/final/tnm.gds``) as
+they stand, so the flow is not run again, and it takes two to three minutes.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +263,7 @@ resistance and capacitance and differ only in rounding.
 
 The SDC files are written from the committed constraints on the routed layout with the SS
 parasitics. The port budgets then name their reference register (the one nearest the mean clock
-arrival), so the files need no helper script. They keep the driving cells, loads and derates, and
+arrival), so the files need no extra script. They keep the driving cells, loads and derates, and
 give times in ps and capacitance in fF. Read back on the routed layout of route-12 at SS with the
 flow's parasitics, they gave the same worst slack as the committed constraints (func setup +27.0 ps
 and hold +10.8 ps). That comparison was made once, when the views were first written; ``make views``
@@ -317,7 +325,8 @@ and a pair of 0.416 um M7 straps of each net every 8 um. Narrower 0.288 um M7 st
 does not feed, stand at the row ends beside the SRAMs and within 14 um of the die centre. Via stacks
 join M7 to the rails and to the SRAMs' M4 supply pins (route-14). From release 1.2 on, an M6 VSS
 strap runs through each row of VSS feed points, and every crossing of an M6 and an M7 strap of one
-net has further rows of cuts (eco2-05).
+net has further rows of cuts. Release 1.2 added them by ECO (eco2-05), and from release 1.3 the grid
+draws them (route-15).
 
 The chip feeds the block at 98 points on each net, on both straps of every fifth M7 pair (40 um
 apart in x) and every 40 um in y. Two points of each net are left out where the bank row cuts a
@@ -346,27 +355,33 @@ Release 1.2, SS, VDD                    2.63% (16.6 mV)        release-04
 Release 1.2, SS, VSS                    2.43% (15.3 mV)        release-04
 Release 1.2, TT, VDD and VSS            2.15%, 1.98%           release-04
 Release 1.2, FF, VDD and VSS            1.80%, 1.66%           release-04
+Release 1.3, power at the workload, SS  not recorded           signoff-07
+Release 1.3, SS, VDD                    2.71% (17.1 mV)        signoff-07
+Release 1.3, SS, VSS                    2.44% (15.4 mV)        signoff-07
+Release 1.3, TT and FF                  not yet measured
 ======================================  =====================  ============
 
 The IR drop passes on the route-14 layout in signoff-04, as it did on route-13 in ir-03 (2.28% and
 2.54%). The worst pins are bank SRAMs 3 and 4 and the SRAM clock buffers and bank input registers
 beside them. signoff-03 had missed the limit (3.74% and 3.92%) on the grid of route-11.
 
-Sign-off judges the drop at TT. Run at each corner's power and supply (ir-04, sign-off's ir check
-with ``[power] corner`` set, as power-01 ran its power check), the drop falls at FF, where the block
-draws more power (159.6 mW) but less current at 0.77 V, and rises at SS, where it draws the most
-current at 0.63 V: there VSS drops 3.11%, over the 3% limit by 0.7 mV at the SRAM of bank 3.
-Release 1.2 judges the drop at SS and holds it to 2.63% on VDD and 2.43% on VSS, so the chip's budget
-for its own grid should allow for 16.6 mV of the block's drop on VDD and 15.3 mV on VSS at SS (19.6
-mV on VSS with release 1.1). The SRAM power behind these figures is an estimate (below).
+Up to release 1.1 sign-off judged the drop at TT. Run at each corner's power and supply (ir-04,
+sign-off's ir check with ``[power] corner`` set, as power-01 ran its power check), the drop falls at
+FF, where the block draws more power (159.6 mW) but less current at 0.77 V, and rises at SS, where
+it draws the most current at 0.63 V: there VSS drops 3.11%, over the 3% limit by 0.7 mV at the SRAM
+of bank 3. From release 1.2 on, sign-off judges the drop at SS. With release 1.3 the chip's budget
+for its own grid should allow for 17.1 mV of the block's drop on VDD and 15.4 mV on VSS at SS, and
+VDD is then 1.8 mV inside the block's 3%. The SRAM power behind these figures is an estimate
+(below).
 
 Routing over the block
 ======================
 
 The block uses M1 to M7 and leaves no shape on V7, M8, V8 or M9. The chip may route over the block
 on M8 and M9 without regard to it, and reaches its grid with V7 vias at the feed points only. M1 to
-M7 belong to the block. On M6 and M7 the grid takes 23.2% and 29.8% of the tracks (route-14), and the
-block's own signals use 36.7% and 23.4% of the rest (global route of route-14).
+M7 belong to the block. On M6 and M7 the grid takes 24.0% and 29.8% of the tracks (route-15). On
+route-14, whose grid took 23.2% of M6, the block's own signals used 36.7% and 23.4% of the rest
+(global route).
 
 Estimates from the SRAM models
 ==============================
@@ -376,7 +391,7 @@ below rests on them and is an estimate:
 
 * the SRAM timing (218 ps clock to output, 50 ps setup and hold at every pin, derated by 10%), and
   with it the bank read path and the hold margin at the SRAM inputs,
-* the SRAM lead under Clocking, whose need comes from the 50 ps of hold,
+* the SRAM advance under Clocking, whose need comes from the 50 ps of hold,
 * the SRAM power (3.0 mW a bank and 1.0 mW for the descriptor SRAM for the IR run, 115.4 mW of
   macro power in signoff-04) and so the IR drop near the SRAMs,
 * the SRAM arcs in the hand-off Liberty views.
@@ -384,20 +399,19 @@ below rests on them and is an estimate:
 Not yet measured
 ================
 
-The synthesis (synth-02), the outline (place-04), the clock tree and routing use (route-14), the
-grid (route-14), the power at each corner (signoff-04 and power-01) and the whole sign-off of
-route-14 (signoff-04, SIGNOFF PASS, and release-01 on a clean clone, SIGNOFF PASS with the
-release bars) are measured, and so is the whole sign-off of release 1.1's ECO layout (release-03 on
-a clean clone, SIGNOFF PASS with the release bars), and so is release 1.2's grid ECO layout
-(release-04 on a clean clone, SIGNOFF PASS with the release bars, the drop judged at SS). In
-signoff-04, setup passed by +32.2 ps (func, SS) and hold by +7.0 ps (FF) in both modes at every
-corner, the static IR drop was 2.28% on VDD and 2.53% on VSS at TT, and DRC and LVS passed; in
-release-03 setup passed by +31.3 ps and hold by +7.0 ps, with the same IR drop, DRC and LVS
-results. In release-04 setup passed by +31.8 ps and hold by +7.0 ps, and the drop at SS was 2.63%
-on VDD and 2.43% on VSS, which mends release 1.1's 3.11% on VSS at SS (ir-05). The following are
-open:
+Release 1.3 is measured on its own layout, route-15: the synthesis, the grid and its share of the
+tracks, the routing with no router violation, the scan chains, and CI on a clean clone with the
+views and their read-back (ci-12). The whole sign-off run signoff-07 passed 23 checks on it, with
+the static drop at SS given under Power and the hold margin given under Clocking, and was stopped by
+the out-of-memory killer before its timing audit, goals and record ended. Releases 1.0, 1.1 and 1.2 were
+signed off on clean clones (release-01, release-03 and release-04). Sialkota-TNM releases gives the
+state of release 1.3. The following are open for release 1.3:
 
-* DRC outside the 173 of the die's 861 windows that each sign-off run judges; eleven draws on the
-  release 1.2 layout have judged 512 windows, and 349, 269 of them in the bank row and 46 in the
-  logic's edge columns, none (drc-03 to drc-05),
-* VDD's margin at SS, 2.32 mV of the 3%, which the chip's own drop must leave to the block.
+* the whole sign-off's timing audit (clocks, sdc, constrained, exceptions), goals and record, and the
+  release run on a clean clone,
+* the power at the workload, and the static drop at TT and FF (``make power-corners``),
+* DRC outside the windows that signoff-07 and drc-06 judged, two draws of 173 of the die's 861. The 512 windows judged by
+  the draws on the 1.2 layout do not carry over, since 1.3 keeps none of its placement or wiring,
+* VDD's margin at SS, 1.8 mV of the 3%, which the chip's own drop must leave to the block,
+* the clock figures under Clocking, the latency and read-back figures under Hand-off views and the
+  inversion of each scan chain, which are route-14's and have not been taken again on route-15.

@@ -269,7 +269,7 @@ Figure (ps)                         SS              TT              FF
 Register mean                       449.6           324.3           252.9
 Register skew                       34.5            31.5            33.4
 SRAM clock pins                     348.3 to 403.3  256.1 to 296.4  204.2 to 236.2
-SRAM lead over its input registers  48.9 to 96.5    31.5 to 69.7    20.9 to 53.1
+SRAM advance on input registers     48.9 to 96.5    31.5 to 69.7    20.9 to 53.1
 ==================================  ==============  ==============  ==============
 
 The tree has 3,130 cells. ``clk`` passes a buffer and about 100 um of wire to the clock mux at the
@@ -365,9 +365,10 @@ Every flop except the two of the synchronizer is a scan flop. The chains are sti
 the RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. The 16 chains are stitched by
 location after the first global placement, from ``scan_in[i]`` to ``scan_out[i]``, and each chain's
 length is within 1% of the mean. Within each chain column the flops behind one clock gate stay
-together, which roughly halved the hold buffers (cts-02). The 16 chains hold 2,454 to 2,455
-flops (place-04), so a load takes about 25 us at 100 MHz. The synchronizer is left out of the
-chains, and no chain ends on its first stage. ``scan_en`` gets its own buffer tree.
+together, which roughly halved the hold buffers (cts-02). In route-15, the layout of release 1.3,
+the 16 chains hold 2,446 to 2,447 flops (2,454 to 2,455 in place-04), so a load takes about 25 us at
+100 MHz. The synchronizer is left out of the chains, and no chain ends on its first stage.
+``scan_en`` gets its own buffer tree.
 
 Release 1.1 change
 ==================
@@ -380,11 +381,15 @@ orphan rows and reset behave as in 1.0.
 
 Two units change: the configuration decode of the ingest unit, which passes 0 where it gave 1, and
 the group truncation of every engine (see Group truncation and survivor FIFO). No register is added
-or removed. The change is made as an ECO on the routed 1.0 database, and its size is derived in ECO
-size below.
+or removed. Release 1.1 made the change as an ECO on the routed 1.0 database, whose size is derived
+in ECO size below. From release 1.3 on, the sources carry the change and the layout is built from
+them, so it needs no functional ECO.
 
 ECO size
 --------
+
+This section gives the ECO of release 1.1, whose make targets, scripts and patches run at commit
+d24ecb0.
 
 The patched RTL is synthesized with the 1.0 script. Synthesis restructures the whole netlist, so a
 structural comparison with the 1.0 netlist marks a third of the register pins as different. The
@@ -439,7 +444,7 @@ now repairs hold only where an endpoint fails.
 Release 1.2 grid change
 =======================
 
-Release 1.1 meets the static IR limit at TT, where sign-off judges it, but not at SS, the corner at
+Release 1.1 meets the static IR limit at TT, where sign-off judged it, but not at SS, the corner at
 which ``clk`` is signed off. Measured on the 1.1 layout (ir-05):
 
 .. list-table::
@@ -464,7 +469,10 @@ which ``clk`` is signed off. Measured on the 1.1 layout (ir-05):
 
 Release 1.2 mends it with metal alone on the routed 1.1 database. Every cell, its place and
 orientation, the fill and every connection stay. The feed points stay where they are, because the
-chip above does not change.
+chip above does not change. From release 1.3 on, the grid script draws the same metal after the
+stock straps (``flow/tnm/pdn_feed_metal.tcl``, sourced at the end of ``flow/tnm/pdn_straps.tcl``),
+so the router sees it from the start and a new layout needs no metal ECO. In route-15 it drew the
+same 6 strap pieces and 23,697 cut rows.
 
 Drop budget
 -----------
@@ -511,7 +519,7 @@ column at its west edge has only one of its two straps in the bank row.
 Metal
 -----
 
-The ECO adds:
+The change adds:
 
 * an M6 strap of the net through the square of every feed row that has none (the five VSS rows at
   y = 22.1, 62.2, 102.1, 142.0 and 182.0 um, 0.208 or 0.288 um wide by the grid's own rules), over the
@@ -561,10 +569,15 @@ in signoff-03. M5 is not a layer of the grid.
 
 With the chosen metal the drop at SS falls to 15.33 mV (2.43%) on VSS and 16.58 mV (2.63%) on VDD
 (signoff-06), so 3.57 and 2.32 mV of the 3% limit (18.9 mV) remain. At TT the drop is 2.15% and
-1.98%, at FF 1.80% and 1.66% (ir-06).
+1.98%, at FF 1.80% and 1.66% (ir-06). The layout of release 1.3 carries the same metal under cells
+placed afresh, and drops 15.4 mV (2.44%) on VSS and 17.1 mV (2.71%) on VDD at SS (signoff-07). That
+leaves 3.5 mV on VSS and 1.8 mV on VDD. Its drop at TT and FF is not yet measured.
 
 Grid ECO size
 -------------
+
+This section and the next give the ECO of release 1.2, which also runs at commit d24ecb0. A layout
+built from the tree has the metal before it is routed and displaces no net.
 
 A signal net is displaced where a wire, a patch or a via pad of it on M6 lies within 72 nm (M6's
 wide-metal spacing) of a new strap. ``make grid-eco-plan`` draws the metal on the 1.1 database alone
@@ -589,10 +602,10 @@ reason.
      - the 572 displaced nets, and VDD and VSS
 
 Counted over each layer's tracks across the die, the measure of the limit since 1.0, the grid takes
-24.0% of the M6 tracks (23.2% in 1.1) and 29.8% of the M7 tracks (unchanged). Over the core box
-alone the shares are 25.1% and 31.1%, and over the bank row 16.9% and 30.0%. M7 over the core box
-has stood above 30% since 1.0, because of the unfed 0.288 um straps (3.2% of the tracks) on top of
-the regular pairs (27.9%); the ECO adds no M7.
+24.0% of the M6 tracks (23.2% in 1.1) and 29.8% of the M7 tracks (unchanged), as it does in
+route-15. Over the core box alone the shares are 25.1% and 31.1%, and over the bank row 16.9% and
+30.0%. M7 over the core box has stood above 30% since 1.0, because of the unfed 0.288 um straps
+(3.2% of the tracks) on top of the regular pairs (27.9%); the ECO adds no M7.
 
 Routing of the displaced nets
 -----------------------------
@@ -653,7 +666,10 @@ short.
 At layout the worst setup slack at SS was +17.7 ps after placement (place-04). The routed layout
 showed no router violation, and sign-off's extracted timing passed setup and hold in both modes at
 every corner in signoff-03 (+35.3 ps setup at SS, +7.0 ps hold at FF, on route-11). The slowest
-routed paths are the tree's node registers and the partitioner's CRC stage (route-01).
+routed paths are the tree's node registers and the partitioner's CRC stage (route-01). On the layout
+of release 1.3 (route-15) the flow's own report after routing gives +11.8 ps of setup and +7.5 ps of
+hold, and sign-off's extracted timing gives +27.6 ps of setup at SS and +4.4 ps of hold at FF
+(signoff-07).
 
 The bank read path runs from the SRAM clock through 218 ps of clock to output (abstract model,
 estimate), 240 ps with the 10% macro derate, to the leaf buffers in the band below the banks. That
@@ -784,7 +800,9 @@ gates and upper tree buffers gather. Only the regular pairs are fed. The grid ta
 tracks and 29.8% of the M7 tracks (route-14), counted over each layer's tracks across the die, so M7
 has no room left. Over the core box alone M7 stands at 31.1%. In route-03 the M6 straps
 took 34.4% of the M6 tracks and starved the signal routing; at 23.2% route-13 and route-14 route
-clean. Sign-off measured 2.28% on VDD and 2.54% on VSS on route-13 (ir-03).
+clean. Sign-off measured 2.28% on VDD and 2.54% on VSS on route-13 (ir-03). The feed-row straps of
+release 1.2 (Release 1.2 grid change), which the grid script draws from release 1.3 on, raise M6 to
+24.0%, and route-15 routes clean with them.
 
 Staging store depth
 -------------------
@@ -1106,13 +1124,10 @@ The kit's behavioural model ORs a write into the old word. Simulation uses the p
 Not yet judged
 ==============
 
-The whole sign-off run signoff-04 on route-14 passed every check, including the IR drop (2.28% on
-VDD, 2.53% on VSS), DRC and the timing audit. The power at SS and FF was measured by sign-off's power
-check alone (power-01: 146.2 and 159.6 mW), but the IR drop was judged at TT only. Not judged is DRC
-outside the 173 of the die's 861 windows that a run covers.
-
-Release 1.2 judges the IR drop at SS, where signoff-06 passed it (2.63% on VDD, 2.43% on VSS), and
-measures TT and FF (ir-06). Its DRC draws have judged 512 of the 861 windows in eleven draws (drc-03
-to drc-05), most of the unjudged ones in the bank row.
+The layout of release 1.3 (route-15) has passed 23 checks of a whole sign-off run, signoff-07, with
+the IR drop at SS, before the run was stopped short of its timing audit, goals and record. Its drop at TT and FF is not yet measured, and DRC has judged two draws of 173 of the die's 861
+windows on it (signoff-07, drc-06). The 512 windows that eleven draws judged (drc-03 to drc-05) were on the 1.2 layout,
+whose placement and wiring 1.3 does not keep. Sialkota-TNM releases, section Release 1.3, lists what
+else stays open.
 
 Every SRAM figure (timing, hold and power) stays an estimate while the macro models are abstract.

@@ -2,15 +2,166 @@
 Sialkota-TNM releases
 =====================
 
+Release 1.3
+===========
+
+Release 1.3 is not signed off yet. Its layout (route-15) passed 23 of sign-off's checks in the whole
+run signoff-07, which the out-of-memory killer stopped before the timing audit's checks (clocks,
+sdc, constrained and exceptions), the goals and the record ended. The release run on a clean clone
+has not been made, and release 1.2 (commit d24ecb0) stays the signed-off release.
+
+The change
+----------
+
+Release 1.3 changes the write scheduler so that short runs are ingested at one row a cycle or
+better. Up to release 1.2 each partition held one pending descriptor, and a row that would close a
+run while its partition's previous descriptor was still pending waited. Closed runs now wait in an
+eight-entry descriptor queue that writes one a cycle, and admission holds only when the staging
+store or the queue could not take one more beat, two rows and two closed runs (Sialkota-TNM plan,
+section Write scheduler). The queue came in with commit 2bd0acb. The outcomes at the ports are those
+of release 1.2, and only the cycles in which ``ingest_tready`` is low differ (Sialkota-TNM
+interface, section Outcomes where requests meet).
+
+The workload run now measures a batch of each of the three slowest legal inputs, and
+``worst_ingest_rows_per_cycle`` is the lowest of them, with the bound of 0.95 unchanged
+(Sialkota-TNM interface, section Throughput figures). The same batches on the RTL before the queue
+give:
+
+=========================================  ==========  ==================
+Figure                                     1.3         RTL of 1.2
+=========================================  ==========  ==================
+``worst_ingest_rows_per_cycle``            1.0000      0.5224
+``one_partition_ingest_rows_per_cycle``    1.3617      1.3617
+``one_beat_runs_ingest_rows_per_cycle``    1.0847      0.7191
+``one_row_runs_ingest_rows_per_cycle``     1.0000      0.5224
+=========================================  ==========  ==================
+
+Sign-off's record of 1.2 holds 1.3617 for ``worst_ingest_rows_per_cycle``, because the figure then
+covered the one-partition batch alone. A new test, +test=short_runs, sends both batches of short
+runs at seed 9ABCDEF0 and fails below 0.95 rows a cycle. It failed on the RTL before the queue and
+passes on 1.3. It takes the place of +test=seeds in the list of bench runs, because sign-off's
+design check allows at most twelve, and the seeds test now runs inside +test=overflow. Long groups
+are not affected: rate-02 measures 1.322 rows a cycle for 16 groups of 256 rows, as rate-01 did,
+since such a batch closes no run before its closing beat.
+
+The layout
+----------
+
+The layout of 1.3 is a new run of the whole flow, from synthesis to GDS, on the sources of the tree
+(route-15), not an ECO. The sources carry the release 1.1 function (N = 0 keeps every row) since
+commit a70fe6d, which applied the ECO's patches to ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
+``design.json``. Floorplan, constraints and flow settings are those of route-14.
+
+The feed-row M6 straps and extra M6-M7 cuts of release 1.2 are drawn with the power grid
+(``flow/tnm/pdn_feed_metal.tcl``, sourced at the end of ``flow/tnm/pdn_straps.tcl``), so the router
+sees them from the start and no signal net is displaced. The grid step drew the same 6 strap pieces
+and 23,697 cut rows as the grid ECO, and left the two VDD feed rows at 62.4 and 102.4 um without a
+strap, as 1.2 did. The flow's own repair stage after routing (``flow/tnm/eco.tcl``) found nothing to
+repair, and the router left no violation.
+
+The scripts, patches and sign-off configurations of the 1.1 and 1.2 ECOs stay in the tree, outside
+the build and CI, and run at commit d24ecb0: ``eco/``, ``flow/tnm/functional_eco.*``,
+``flow/tnm/grid_eco*``, ``scripts/eco_patch.py``, ``scripts/eco_design.py``,
+``scripts/eco_windows.py``, ``scripts/grid_eco_nets.py``, ``scripts/grid_eco_route.py``,
+``signoff/tnm_eco1*.toml`` and ``signoff/tnm_eco2*.toml``.
+
+Sign-off, views and CI
+----------------------
+
+* The sign-off configuration is ``signoff/tnm.toml`` again (name tnm, with
+  ``signoff/tnm_layout.toml``), with the static drop judged at SS. ``signoff/tnm_power_TT.toml`` and
+  ``signoff/tnm_power_FF.toml`` run the power and ir checks at the other corners (``make
+  power-corners``).
+* ``make signoff`` builds the layout, runs the project's checks and the whole sign-off, and then TT
+  and FF. ``make release`` is the same run with sign-off's release bars.
+* ``make views`` writes the hand-off views of the delivered layout
+  (``build/flow/results/asap7/tnm/base/6_final.odb`` and ``build/flow/final/tnm.gds``) into
+  ``build/views/``. In 1.2 its default took the 1.0 database and GDS, while the delivered layout was
+  the ECO's. ``make release`` does not build the views, and CI builds and reads them back.
+* CI judges the setup and hold slack of the layout that it delivers. ``scripts/check_flow.py`` reads
+  the flow's final report and fails on a negative slack that ``signoff/pending`` does not list, and
+  on a figure that it cannot read. It failed as it must on a copy with hold at -1.5 ps and on one
+  without the setup figure (route-15, ci-12).
+
+Figures
+-------
+
+The 1.3 layout figures are route-15's and its sign-off figures signoff-07's, unless another run is
+named. The 1.2 figures are release-04's. The flow slack is the flow's own after routing, and for 1.2
+that of the 1.0 layout before both ECOs.
+
+===============================  ====================================  ====================================
+Item                             1.3 (route-15, signoff-07)            1.2 (release-04)
+===============================  ====================================  ====================================
+Setup, func SS                   +27.6 ps (TT +127.1, FF +168.2)       +31.8 ps (TT +130.8, FF +177.4)
+Hold, func FF                    +4.4 ps (SS +19.8, TT +12.6)          +7.0 ps (SS +18.4, TT +12.3)
+Shift, setup SS / hold FF        +6,398.7 / +4.4 ps                    +6,430.5 / +7.0 ps
+Flow slack, setup / hold         +11.8 / +7.5 ps                       +18.7 / +7.1 ps (route-14)
+Static IR drop SS, VDD and VSS   2.71% (17.1 mV), 2.44% (15.4 mV)      2.63% (16.6 mV), 2.43% (15.3 mV)
+Static IR drop TT, VDD and VSS   not yet measured                      2.15%, 1.98%
+Static IR drop FF, VDD and VSS   not yet measured                      1.80%, 1.66%
+Power at the workload            not recorded (signoff-07 stopped)     146.2 mW at SS (149.6 TT, 159.6 FF)
+DRC windows judged               173 of 861                            512 of 861 in eleven draws (drc-05)
+Router violations                0                                     0
+Grid share, M6 and M7 (die)      24.0% and 29.8%                       24.0% and 29.8%
+M7 over the core box             31.1%                                 31.1%
+Synthesized cells                103,853 (39,150 registers)            103,027 (39,280 registers)
+Placed cells, SLVT share         135,560, 23.5%                        133,541, 20.3%
+Standard cell area               24,787 um2                            24,468 um2
+Utilization                      56.1% at the start, 60.4% routed      60.4% routed
+Scan chains                      16 of 2,446 to 2,447 flops (39,148)   16 of 2,454 to 2,455 flops (39,278)
+Long-group rate                  1.322 rows a cycle (rate-02)          1.322 rows a cycle (rate-01)
+===============================  ====================================  ====================================
+
+For the long groups the last row leaves 2,141 cycles after the closing beat, and ``result_tlast``
+follows two cycles later.
+
+What differs from 1.2
+---------------------
+
+* The write scheduler's descriptor queue (above). The synthesized netlist has 826 more cells and 130
+  fewer registers.
+* The layout is placed, clocked and routed afresh from the tree. It carries the grid metal of 1.2
+  but none of the ECOs' wiring, and it has a larger SLVT share (23.5% against 20.3%).
+* Setup at SS is 4.2 ps lower. Hold at FF is 2.6 ps lower than in releases 1.0 to 1.2, which all
+  kept 6.971 ps.
+* At SS, VDD drops 0.5 mV more and VSS 0.1 mV more.
+* Sign-off judges the layout with ``signoff/tnm.toml``, which has no ``[frozen]`` table and no ECO
+  goals. ``make signoff-1.0``, ``make signoff-1.1`` and the power targets of the earlier releases
+  have left the build.
+* CI and ``make signoff`` run the flow from synthesis and apply no ECO. CI also judges the flow's
+  setup and hold slack, and it no longer runs the 1.0 bench on the 1.0 RTL.
+
+What was not run or stays open
+------------------------------
+
+* DRC has judged two draws of 173 of the 861 windows of the 1.3 layout, in signoff-07 and drc-06.
+  The 512 windows judged over eleven draws were on the 1.2 layout, which no longer ships.
+* The whole sign-off's timing audit (clocks, sdc, constrained, exceptions), goals and record, the
+  power at the workload, and the release run on a clean clone. signoff-07 stopped before them.
+* The static drop at TT and FF is not yet measured on 1.3. ``make power-corners`` runs it after the
+  whole run.
+* VDD keeps 1.8 mV of the 3% (18.9 mV) at SS, and VSS 3.5 mV. The chip above must leave that
+  margin to the block (Sialkota-TNM design review, finding G5).
+* Over the core box alone the grid takes 31.1% of the M7 tracks, over the 30% share, as it has since
+  1.0. The limit is judged over the layer's tracks across the die (29.8%).
+* Hold at FF is +4.4 ps, the least of any release (Sialkota-TNM integration notes, section
+  Clocking).
+* CI on a clean clone passed in 45 min 33 s beside two sign-off runs (ci-12), over its 30-minute
+  aim. Its time on a free machine has not been measured since the ECO steps left it. The critical
+  path is still the flow and sign-off's routing check.
+* Every SRAM figure rests on abstract models and is an estimate.
+* The ``layout_equivalence`` row of ``signoff/pending`` stands as in 1.0.
+
+
 Release 1.2
 ===========
 
 Release 1.2 is commit d24ecb0; check it out with ``git checkout d24ecb0``. ``make release`` on a
-clean clone of d24ecb0 with an empty build folder and the lock beside it (release-04,
-``runs/release-04.rst``) ended ``SIGNOFF PASS tnm-eco2: 30 passed`` with sign-off's release bars,
-the lock compared and the 30 figures recorded by the working copy's whole run (signoff-06) held; its
-layout equals signoff-06's (DEF md5 18ed87b3, GDS digest f594d1e3). This section gives the change and
-the figures.
+clean clone of d24ecb0 with an empty build folder and the lock beside it (release-04) ended
+``SIGNOFF PASS tnm-eco2: 30 passed`` with sign-off's release bars, the lock compared and the 30
+figures recorded by the working copy's whole run (signoff-06) held; its layout equals signoff-06's
+(DEF md5 18ed87b3, GDS digest f594d1e3). This section gives the change and the figures.
 
 The change
 ----------
@@ -18,8 +169,8 @@ The change
 Release 1.2 keeps the function, the cells and the placement of release 1.1, and adds grid metal so
 that the static IR drop stays within 3% on each rail at SS, the corner at which ``clk`` is signed
 off. On the 1.1 layout VSS drops 3.11% (19.6 mV) at SS, at the SRAM of bank 3 (ir-05). Sign-off's
-configuration of 1.2 (``signoff/tnm_eco2.toml``) judges the drop at SS, and ``make signoff`` also
-runs the power and ir checks at TT and FF.
+configuration of 1.2 (``signoff/tnm_eco2.toml``) judges the drop at SS, and at commit d24ecb0
+``make signoff`` also runs the power and ir checks at TT and FF.
 
 The ECO
 -------
@@ -39,7 +190,7 @@ other net was held, over four passes until no pin access via had moved and the r
 whole layout found no violation.
 
 ==========================  =============  ==========================================
-ECO figure (release-04)     Measured       Goal (``doc/plan.rst``)
+ECO figure (release-04)     Measured       Goal (plan, Grid ECO size)
 ==========================  =============  ==========================================
 cells_added                 0              0
 cells_removed               0              0
@@ -113,8 +264,9 @@ What differs from 1.1
   same locked limits, the design and netlist of 1.1, the drop judged at SS, a ``[frozen]`` table on
   the routed 1.1 layout with the layers M1 and V1 held and no exception, and goals of 0 cells and at
   most 574 nets. Its record is under tnm-eco2 in ``runs/signoff.csv``.
-* ``make signoff`` judges 1.2 and then runs the power and ir checks at TT and FF; ``make
-  signoff-1.1`` and ``make signoff-1.0`` run the earlier releases. CI judges the 1.2 layout.
+* At commit d24ecb0, ``make signoff`` judges 1.2 and then runs the power and ir checks at TT and FF,
+  and ``make signoff-1.1`` and ``make signoff-1.0`` run the earlier releases. CI there judges the
+  1.2 layout.
 
 What was not run or stays open
 ------------------------------
@@ -157,14 +309,14 @@ The ECO
 
 It is made as an ECO on the routed 1.0 database. The RTL, model and testbench changes are patches in
 ``eco/`` that make applies to a copy of the 1.0 sources, which is synthesized with the same script;
-the 1.0 sources, scripts and targets are unchanged, and ``make signoff-1.0`` still runs 1.0's
-sign-off. The ECO copies the cones of the 22 register and clock gate pins whose function changed (43
-in the layout) from the new netlist, removes 43 cells that then drive nothing, places the new cells
-where fillers were without moving any start cell, repairs the new paths, and routes the touched nets
-incrementally, then takes the flow's fill and GDS merge steps.
+the 1.0 sources, scripts and targets are unchanged, and at commit 37674c7 ``make signoff-1.0`` still
+runs 1.0's sign-off. The ECO copies the cones of the 22 register and clock gate pins whose function
+changed (43 in the layout) from the new netlist, removes 43 cells that then drive nothing, places
+the new cells where fillers were without moving any start cell, repairs the new paths, and routes
+the touched nets incrementally, then takes the flow's fill and GDS merge steps.
 
 ==========================  ========  ======================
-ECO figure (release run)    Measured  Goal (``doc/plan.rst``)
+ECO figure (release run)    Measured  Goal (plan, ECO size)
 ==========================  ========  ======================
 cells_added                 290       at most 1,200
 cells_removed               43        at most 60
@@ -176,13 +328,13 @@ Router violations           0         none
 
 Sign-off's ``frozen`` check held the ports, pins, pin order, outline, clock tree and placement of
 the 1.0 routed database, with the 43 removed cells listed as the only exceptions. Sign-off's
-``equiv`` proved the ECO's layout against the resynthesized patched netlist, and CI proves that
+``equiv`` proved the ECO's layout against the resynthesized patched netlist, and CI proved that
 netlist against the patched RTL (two-step proof).
 
 The release run
 ---------------
 
-The run is release-03 (``runs/release-03.rst``). A clean clone of commit 37674c7, with an empty build
+The run is release-03. A clean clone of commit 37674c7, with an empty build
 folder and the lock beside it, ran ``make release`` once, alone on the machine, from 22:37 UTC on
 2026-12-23:
 
@@ -236,12 +388,12 @@ What differs from 1.0
 ---------------------
 
 * N = 0 keeps every row (the change above); the bench's N = 0 runs and the review's cases
-  (``doc/design_review.rst``) cover it.
+  (Sialkota-TNM design review, section Release 1.1 change) cover it.
 * The layout is 1.0's with 290 cells added and 43 removed; 568 nets were routed again.
 * The sign-off configuration is ``signoff/tnm_eco1.toml``: the same locked limits, the patched
   design, the resynthesized netlist as ``files.synth``, a ``[frozen]`` table on the 1.0 routed
   database and the ECO's four goals. Its record is under tnm-eco1 in ``runs/signoff.csv``.
-* CI judges the ECO's layout, which is the product from 1.1 on, and still runs 1.0's bench.
+* CI judged the ECO's layout, the product of releases 1.1 and 1.2, and still ran 1.0's bench.
 
 What was not run or stays open
 ------------------------------
@@ -254,7 +406,7 @@ What was not run or stays open
 * The ingest rate of long groups with N = 0 is an estimate of the cycle model.
 * Every SRAM figure rests on abstract models and is an estimate.
 * The ``layout_equivalence`` row of ``signoff/pending`` stands as in 1.0.
-* ``make release`` does not build the hand-off views; CI builds the ECO's and reads them back.
+* ``make release`` does not build the hand-off views. CI built the ECO's and read them back.
 
 Release 1.0
 ===========
@@ -268,7 +420,7 @@ sign-off's release bars.**
 The release run
 ---------------
 
-The run is release-01 (``runs/release-01.rst``). A clean clone of commit cc3b765, with an empty build
+The run is release-01. A clean clone of commit cc3b765, with an empty build
 folder, ran ``make release`` once on this machine (15 cores, 47 GB), from 00:34 UTC on 2026-12-23:
 
 * synthesis and the flow to the routed, filled and merged GDS, with the ECO stage;
@@ -357,5 +509,5 @@ Deliverables
 
 ``make views`` builds the hand-off views from the routed database into ``build/views/``: the GDS,
 the LEF abstract, Liberty and SPEF at SS, TT and FF, the routed netlist with and without supplies,
-and the SDC of each mode. ``doc/integration.rst`` tells the chip team how to place, clock, reset,
-test and feed the block.
+and the SDC of each mode. Sialkota-TNM integration notes tell the chip team how to place, clock,
+reset, test and feed the block.
