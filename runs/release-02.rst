@@ -1,8 +1,8 @@
 release-02: make release of 1.1 on a clean clone of 240b7f6 (failed: no ECO design description)
 ===============================================================================================
 
-A clean clone of commit 240b7f6 with an empty build folder, placed so that its ``../shared`` is the
-working copy's (a link beside it), ran ``make release`` from 22:21 UTC on 2026-12-23, alone on the
+A clean clone of commit 240b7f6 with an empty build folder, placed so that the lock lies
+beside it (a link), ran ``make release`` from 22:21 UTC on 2026-12-23, alone on the
 machine. It stopped after 9 min 53 s.
 
 The flow rebuilt 1.0, the ECO ran to its GDS, and the project's checks on the ECO's layout passed::

@@ -1,8 +1,8 @@
 release-03: make release of 1.1 on a clean clone of 37674c7 (SIGNOFF PASS)
 ===========================================================================
 
-A clean clone of commit 37674c7 with an empty build folder, placed so that its ``../shared`` is the
-working copy's (a link beside it, not committed), ran ``make release`` once, from 22:37 UTC on
+A clean clone of commit 37674c7 with an empty build folder, placed so that the lock lies
+beside it (a link, not committed), ran ``make release`` once, from 22:37 UTC on
 2026-12-23, alone on the machine. The target rebuilt 1.0 from synthesis to its GDS, wrote the ECO's
 sources and netlist, ran the ECO to its GDS, ran the project's checks on the ECO's layout, then the
 whole sign-off run ``signoff run signoff/tnm_eco1.toml -j 4 --release`` (5,650 s, about 94 minutes),
