@@ -410,8 +410,9 @@ state of release 1.3. The following are open for release 1.3:
 * the whole sign-off's timing audit (clocks, sdc, constrained, exceptions), goals and record, and the
   release run on a clean clone,
 * the power at the workload, and the static drop at TT and FF (``make power-corners``),
-* DRC outside the windows that signoff-07 and drc-06 judged, two draws of 173 of the die's 861. The 512 windows judged by
-  the draws on the 1.2 layout do not carry over, since 1.3 keeps none of its placement or wiring,
+* DRC outside the 287 of the die's 861 windows that two draws have judged on the 1.3 layout
+  (signoff-07 and drc-06). The 512 windows judged by the draws on the 1.2 layout do not carry over,
+  since 1.3 keeps none of its placement or wiring,
 * VDD's margin at SS, 1.8 mV of the 3%, which the chip's own drop must leave to the block,
 * the clock figures under Clocking, the latency and read-back figures under Hand-off views and the
   inversion of each scan chain, which are route-14's and have not been taken again on route-15.

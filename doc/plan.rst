@@ -1124,10 +1124,11 @@ The kit's behavioural model ORs a write into the old word. Simulation uses the p
 Not yet judged
 ==============
 
-The layout of release 1.3 (route-15) has passed 23 checks of a whole sign-off run, signoff-07, with
-the IR drop at SS, before the run was stopped short of its timing audit, goals and record. Its drop at TT and FF is not yet measured, and DRC has judged two draws of 173 of the die's 861
-windows on it (signoff-07, drc-06). The 512 windows that eleven draws judged (drc-03 to drc-05) were on the 1.2 layout,
-whose placement and wiring 1.3 does not keep. Sialkota-TNM releases, section Release 1.3, lists what
-else stays open.
+The layout of release 1.3 (route-15) has passed 23 checks of a whole sign-off run, signoff-07,
+with the IR drop at SS, before the run was stopped short of its timing audit, goals and record. Its
+drop at TT and FF is not yet measured, and two DRC draws have judged 287 of the die's 861 windows on
+it (signoff-07 and drc-06). The 512 windows that eleven draws judged (drc-03 to drc-05) were on the
+1.2 layout, whose placement and wiring 1.3 does not keep. Sialkota-TNM releases, section Release
+1.3, lists what else stays open.
 
 Every SRAM figure (timing, hold and power) stays an estimate while the macro models are abstract.

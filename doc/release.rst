@@ -101,7 +101,7 @@ Static IR drop SS, VDD and VSS   2.71% (17.1 mV), 2.44% (15.4 mV)      2.63% (16
 Static IR drop TT, VDD and VSS   not yet measured                      2.15%, 1.98%
 Static IR drop FF, VDD and VSS   not yet measured                      1.80%, 1.66%
 Power at the workload            not recorded (signoff-07 stopped)     146.2 mW at SS (149.6 TT, 159.6 FF)
-DRC windows judged               173 of 861                            512 of 861 in eleven draws (drc-05)
+DRC windows judged               287 of 861 in two draws (drc-06)      512 of 861 in eleven draws (drc-05)
 Router violations                0                                     0
 Grid share, M6 and M7 (die)      24.0% and 29.8%                       24.0% and 29.8%
 M7 over the core box             31.1%                                 31.1%
@@ -135,8 +135,9 @@ What differs from 1.2
 What was not run or stays open
 ------------------------------
 
-* DRC has judged two draws of 173 of the 861 windows of the 1.3 layout, in signoff-07 and drc-06.
-  The 512 windows judged over eleven draws were on the 1.2 layout, which no longer ships.
+* DRC has judged 287 of the 861 windows of the 1.3 layout in two draws (signoff-07 and drc-06), 36
+  of the bank row's 369. The 512 windows judged over eleven draws were on the 1.2 layout, which no
+  longer ships.
 * The whole sign-off's timing audit (clocks, sdc, constrained, exceptions), goals and record, the
   power at the workload, and the release run on a clean clone. signoff-07 stopped before them.
 * The static drop at TT and FF is not yet measured on 1.3. ``make power-corners`` runs it after the

@@ -9,8 +9,9 @@ beside signoff-07. It passed in 6,602 s, slowed by the runs beside it::
          note: the deck ran on 173 of the die's 861 windows; --seed draws others
          note: 309125 markers lie in 14 rules that stock blocks break too, and are not judged
 
-``runs/drc-06-windows.csv`` (``scripts/drc_windows.py``) places its 173 window files in 172 distinct
-die windows, 22 of them in the bank row. Draws with seeds 3 to 5 were started twice and stopped
-both times, to give the memory and the cores to the whole sign-off runs; they judged nothing.
-signoff-07's own draw (the default seed) passed too, and its window files went with its folder
-when signoff-08 began, so the union of the two draws is not counted here.
+Its 173 window files lie in 172 distinct die windows, 22 of them in the bank row. With the draw of
+the whole run's default seed (signoff-07 and signoff-08 drew the same windows, and both passed),
+the 1.3 layout has 287 of its 861 windows judged, 36 of the bank row's 369
+(``runs/drc-06-windows.csv``, written by ``scripts/drc_windows.py`` from signoff-08's and this run's
+window files). Draws with seeds 3 to 5 were started twice and stopped both times, to give the
+memory and the cores to the whole sign-off runs; they judged nothing.

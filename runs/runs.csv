@@ -75,4 +75,4 @@ route-15,2026-12-25,route,2,135560,24787,11.8,0,7.5,0,0,whole flow on the tree a
 rate-02,2026-12-25,bench,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,long-group rate bench on the descriptor queue's RTL: 1.322 rows a cycle and 2141 cycles to the last row as in rate-01; tlast 2 cycles later; both faulty runs fail
 ci-12,2026-12-25,ci,2,135560,24787,11.8,0,7.5,0,0,CI on a clean clone of 533110d with the layout built from the tree: passed in 45 min 33 s beside two sign-off runs; layout equals route-15
 signoff-07,2026-12-25,signoff,2,135560,24787,27.6,0,4.4,0,0,whole sign-off of route-15 with --record: 23 checks passed (IR at SS VDD 2.71% VSS 2.44%); stopped by the out-of-memory killer at 04:49 during the timing audit beside power and DRC runs; no verdict and no record
-drc-06,2026-12-25,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seed 2 on the route-15 layout: passed with no rule outside the stock set; 172 distinct windows (22 in the bank row)
+drc-06,2026-12-25,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seed 2 on the route-15 layout: passed with no rule outside the stock set; with the default draw 287 of 861 windows judged (bank row 36 of 369)
