@@ -355,10 +355,11 @@ Release 1.2, SS, VDD                    2.63% (16.6 mV)        release-04
 Release 1.2, SS, VSS                    2.43% (15.3 mV)        release-04
 Release 1.2, TT, VDD and VSS            2.15%, 1.98%           release-04
 Release 1.2, FF, VDD and VSS            1.80%, 1.66%           release-04
-Release 1.3, power at the workload, SS  not recorded           signoff-07
+Release 1.3, power at the workload, TT  148.4 mW               ir-07
 Release 1.3, SS, VDD                    2.71% (17.1 mV)        signoff-07
 Release 1.3, SS, VSS                    2.44% (15.4 mV)        signoff-07
-Release 1.3, TT and FF                  not yet measured
+Release 1.3, TT, VDD and VSS            2.35%, 1.98%           ir-07
+Release 1.3, FF                         not yet measured
 ======================================  =====================  ============
 
 The IR drop passes on the route-14 layout in signoff-04, as it did on route-13 in ir-03 (2.28% and
@@ -409,7 +410,7 @@ state of release 1.3. The following are open for release 1.3:
 
 * the whole sign-off's timing audit (clocks, sdc, constrained, exceptions), goals and record, and the
   release run on a clean clone,
-* the power at the workload, and the static drop at TT and FF (``make power-corners``),
+* the power at the workload at SS and FF, and the static drop at FF (``make power-corners``),
 * DRC outside the 287 of the die's 861 windows that two draws have judged on the 1.3 layout
   (signoff-07 and drc-06). The 512 windows judged by the draws on the 1.2 layout do not carry over,
   since 1.3 keeps none of its placement or wiring,

@@ -571,7 +571,7 @@ With the chosen metal the drop at SS falls to 15.33 mV (2.43%) on VSS and 16.58 
 (signoff-06), so 3.57 and 2.32 mV of the 3% limit (18.9 mV) remain. At TT the drop is 2.15% and
 1.98%, at FF 1.80% and 1.66% (ir-06). The layout of release 1.3 carries the same metal under cells
 placed afresh, and drops 15.4 mV (2.44%) on VSS and 17.1 mV (2.71%) on VDD at SS (signoff-07). That
-leaves 3.5 mV on VSS and 1.8 mV on VDD. Its drop at TT and FF is not yet measured.
+leaves 3.5 mV on VSS and 1.8 mV on VDD. At TT it drops 2.35% on VDD and 1.98% on VSS (ir-07), and its drop at FF is not yet measured.
 
 Grid ECO size
 -------------
@@ -1126,7 +1126,7 @@ Not yet judged
 
 The layout of release 1.3 (route-15) has passed 23 checks of a whole sign-off run, signoff-07,
 with the IR drop at SS, before the run was stopped short of its timing audit, goals and record. Its
-drop at TT and FF is not yet measured, and two DRC draws have judged 287 of the die's 861 windows on
+drop at FF is not yet measured (TT: ir-07), and two DRC draws have judged 287 of the die's 861 windows on
 it (signoff-07 and drc-06). The 512 windows that eleven draws judged (drc-03 to drc-05) were on the
 1.2 layout, whose placement and wiring 1.3 does not keep. Sialkota-TNM releases, section Release
 1.3, lists what else stays open.

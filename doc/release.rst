@@ -7,8 +7,9 @@ Release 1.3
 
 Release 1.3 is not signed off yet. Its layout (route-15) passed 23 of sign-off's checks in the whole
 run signoff-07, which the out-of-memory killer stopped before the timing audit's checks (clocks,
-sdc, constrained and exceptions), the goals and the record ended. The release run on a clean clone
-has not been made, and release 1.2 (commit d24ecb0) stays the signed-off release.
+sdc, constrained and exceptions), the goals and the record ended. A second whole run, signoff-08,
+passed the same checks and did not end its timing audit within the session. The release run on a
+clean clone has not been made, and release 1.2 (commit d24ecb0) stays the signed-off release.
 
 The change
 ----------
@@ -98,9 +99,9 @@ Hold, func FF                    +4.4 ps (SS +19.8, TT +12.6)          +7.0 ps (
 Shift, setup SS / hold FF        +6,398.7 / +4.4 ps                    +6,430.5 / +7.0 ps
 Flow slack, setup / hold         +11.8 / +7.5 ps                       +18.7 / +7.1 ps (route-14)
 Static IR drop SS, VDD and VSS   2.71% (17.1 mV), 2.44% (15.4 mV)      2.63% (16.6 mV), 2.43% (15.3 mV)
-Static IR drop TT, VDD and VSS   not yet measured                      2.15%, 1.98%
+Static IR drop TT, VDD and VSS   2.35%, 1.98% (ir-07)                  2.15%, 1.98%
 Static IR drop FF, VDD and VSS   not yet measured                      1.80%, 1.66%
-Power at the workload            not recorded (signoff-07 stopped)     146.2 mW at SS (149.6 TT, 159.6 FF)
+Power at the workload            148.4 mW at TT (ir-07)                146.2 mW at SS (149.6 TT, 159.6 FF)
 DRC windows judged               287 of 861 in two draws (drc-06)      512 of 861 in eleven draws (drc-05)
 Router violations                0                                     0
 Grid share, M6 and M7 (die)      24.0% and 29.8%                       24.0% and 29.8%
@@ -140,8 +141,8 @@ What was not run or stays open
   longer ships.
 * The whole sign-off's timing audit (clocks, sdc, constrained, exceptions), goals and record, the
   power at the workload, and the release run on a clean clone. signoff-07 stopped before them.
-* The static drop at TT and FF is not yet measured on 1.3. ``make power-corners`` runs it after the
-  whole run.
+* The static drop at FF, and the power at SS and FF, are not yet measured on 1.3. ir-07 measured TT
+  (2.35% on VDD, 1.98% on VSS, 148.4 mW).
 * VDD keeps 1.8 mV of the 3% (18.9 mV) at SS, and VSS 3.5 mV. The chip above must leave that
   margin to the block (Sialkota-TNM design review, finding G5).
 * Over the core box alone the grid takes 31.1% of the M7 tracks, over the 30% share, as it has since

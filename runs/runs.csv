@@ -76,3 +76,5 @@ rate-02,2026-12-25,bench,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,long-group rate bench on 
 ci-12,2026-12-25,ci,2,135560,24787,11.8,0,7.5,0,0,CI on a clean clone of 533110d with the layout built from the tree: passed in 45 min 33 s beside two sign-off runs; layout equals route-15
 signoff-07,2026-12-25,signoff,2,135560,24787,27.6,0,4.4,0,0,whole sign-off of route-15 with --record: 23 checks passed (IR at SS VDD 2.71% VSS 2.44%); stopped by the out-of-memory killer at 04:49 during the timing audit beside power and DRC runs; no verdict and no record
 drc-06,2026-12-25,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seed 2 on the route-15 layout: passed with no rule outside the stock set; with the default draw 287 of 861 windows judged (bank row 36 of 369)
+ir-07,2026-12-25,ir,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,power and ir checks at TT on the route-15 layout: passed; 148.4 mW; VDD 2.35% VSS 1.98%; the FF run did not end in the session
+signoff-08,2026-12-25,signoff,2,135560,24787,27.6,0,4.4,0,0,whole sign-off of route-15 again with --record at -j 12: the same 23 checks passed; the timing audit (clocks sdc constrained exceptions) had not ended when the session closed; no verdict and no record
