@@ -68,28 +68,28 @@ buffer and about 100 um of wire to the clock mux at the block's centre, which is
 tree. Registers sit 9 to 11 cells below the pin. ``scan_clk`` is used only in shift and is
 asynchronous to ``clk``.
 
-The figures below were measured on the routed layout of route-14 with sign-off's own extraction
-from signoff-04, one corner at a time (``runs/clocks.rst``). Each arrival is the midpoint of the early
+The figures below were measured on the routed layout of release 1.3 (route-15) with sign-off's own
+extraction from signoff-09, one corner at a time (clocks-01, ``runs/clocks.rst``). Each arrival is the midpoint of the early
 and late arrival with the 5% derates, which is the arrival that the port budgets count from.
 
 ======  =======================  =====================  ==============  ====================
 Corner  Register mean (ps)       Register skew (ps)     SRAM pins (ps)  SRAM advance (ps)
 ======  =======================  =====================  ==============  ====================
-SS      445.0                    41.6                   353.0 to 398.1  49.0 to 106.3
-TT      321.5                    36.8                   256.4 to 292.1  34.6 to 75.7
-FF      251.2                    34.8                   200.4 to 236.2  23.3 to 58.2
+SS      498.7                    40.9                   416.1 to 452.9  53.1 to 83.3
+TT      355.5                    35.6                   296.6 to 323.9  32.6 to 60.6
+FF      273.9                    41.1                   228.9 to 259.1  20.3 to 46.8
 ======  =======================  =====================  ==============  ====================
 
 The 17 SRAMs are clocked early on purpose. Each has its own buffer, fed from a net of the upper
 tree, so that every SRAM is clocked ahead of the registers that drive its inputs by the advance
 above. This gives the 50 ps of hold that the SRAM models ask for without delay buffers. The advance
-is smallest at g_bank[2] and g_bank[7] and largest at g_bank[12]. The SRAMs have no path to or from
+is smallest at g_bank[11] and largest at g_bank[2] and g_bank[3]. The SRAMs have no path to or from
 the chip, so the chip does not see the advance.
 
 The chip must balance the following:
 
 * The stream neighbours' registers against the block's register mean, not against its clock pin.
-  The block's clock pin must therefore be reached about 445 ps (SS), 322 ps (TT) and 251 ps (FF)
+  The block's clock pin must therefore be reached about 499 ps (SS), 356 ps (TT) and 274 ps (FF)
   before the neighbours' registers. The insertion changes with the corner, so the chip must
   balance at every corner that it signs off, or take the difference out of the port budgets.
 * Nothing between instances, since they exchange no data.
@@ -97,11 +97,11 @@ The chip must balance the following:
   check gives its mean register arrival in shift as 514.2 ps (SS), 364.0 ps (TT) and 280.5 ps (FF),
   with the port registers within 9.2 ps of it (release-03, release 1.1; release-01 read 513.6,
   363.7 and 280.3 ps, within 9.5 ps, on 1.0). Our own report, whose timer passes no
-  edge through a clock gate held open by its test enable, reads 510.4 ps at SS over the 3,173
-  ungated registers (``make clock-report-scan``, ``runs/clocks.rst``).
+  edge through a clock gate held open by its test enable, reads 557.0 ps at SS over the 3,043
+  ungated registers of release 1.3 (clocks-01, ``make clock-report-scan``, ``runs/clocks.rst``).
 
-The port registers stay within 11.0 ps (SS), 9.3 ps (TT) and 9.9 ps (FF) of the register mean
-(route-14). The clock latency that the hand-off Liberty views carry is given under Hand-off views.
+The port registers stay within 12.8 ps (SS), 10.4 ps (TT) and 9.8 ps (FF) of the register mean
+(clocks-01). The clock latency that the hand-off Liberty views carry is given under Hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +160,9 @@ Scan
 Every flop except the two of the reset synchronizer is a scan flop. The 16 chains run from
 ``scan_in[i]`` to ``scan_out[i]`` and were stitched by location in layout. In route-15, the layout
 of release 1.3, they hold 39,148 flops, 2,446 or 2,447 a chain, and the scan shift simulation passes
-through all 16. A load takes 2,447 shifts, about 25 us at 100 MHz. On route-14 chains 0 to 13
-inverted from input to output and chains 14 and 15 did not. The inversion of each chain has not
-been recorded for route-15.
+through all 16. A load takes 2,447 shifts, about 25 us at 100 MHz. Chains 0 to 11 (2,447 flops
+each) invert from input to output and chains 12 to 15 (2,446 each) do not, as the scan shift
+simulation of route-15 found them.
 
 =======  =============  ===========  ==================================================
 Mode     ``scan_mode``  ``scan_en``  Use
@@ -240,7 +240,8 @@ therefore nominal, and the chip must derate the block instance as it derates its
 SRAMs' extra 5% is not carried. The model also leaves out the bounds on ``scan_out``
 (``set_max_delay`` and ``set_false_path -to``), so its functional arcs to those pins are tighter
 than the block's constraints. The clock pin carries the insertion delay to the registers, given here
-at zero clock slew, as CI built the views of route-14 on a clean clone at commit a894c90:
+at zero clock slew, over rising and falling edges, as ``make views`` built them from the layout of
+release 1.3 (route-15):
 
 .. list-table::
    :header-rows: 1
@@ -249,14 +250,14 @@ at zero clock slew, as CI built the views of route-14 on a clean clone at commit
      - Least (ps)
      - Greatest (ps)
    * - SS
-     - 305
-     - 444
+     - 373
+     - 532
    * - TT
-     - 224
-     - 327
+     - 269
+     - 386
    * - FF
-     - 177
-     - 259
+     - 209
+     - 307
 
 The ASAP7 extraction rules hold one process model, so the three SPEF files carry the same
 resistance and capacitance and differ only in rounding.
@@ -267,7 +268,7 @@ arrival), so the files need no extra script. They keep the driving cells, loads 
 give times in ps and capacitance in fF. Read back on the routed layout of route-12 at SS with the
 flow's parasitics, they gave the same worst slack as the committed constraints (func setup +27.0 ps
 and hold +10.8 ps). That comparison was made once, when the views were first written; ``make views``
-does not repeat it, and it has not been repeated on route-14.
+does not repeat it, and it has not been repeated on a later layout.
 
 Read-back
 ---------
@@ -291,7 +292,7 @@ The tolerance of 10 ps is 1.4% of the clock period. It covers the interpolation 
 tables, which stays under 1 ps here, and lies well below the errors that the check must catch. The
 5% derates moved the block's own late clock-to-output at ``result_tdata[0]`` by 30 ps (592 to 622 ps
 at SS on route-12), and the SS and FF views differ by 270 ps there. The figures below are those of
-the same CI run on route-14 (``build/views/work/readback_*.txt``).
+the same views of route-15 (``build/views/work/readback_*.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -301,21 +302,21 @@ the same CI run on route-14 (``build/views/work/readback_*.txt``).
      - ``ingest_tdata[0]`` hold (ps)
      - Largest difference (ps)
    * - SS
-     - 598.2
-     - 271.9
-     - 0.90
+     - 647.9
+     - 310.0
+     - 1.15
    * - TT
-     - 426.4
-     - 211.3
-     - 0.56
-   * - FF
-     - 328.2
-     - 177.3
+     - 453.9
+     - 240.7
      - 0.47
+   * - FF
+     - 343.8
+     - 196.3
+     - 0.32
 
 ``make views-check-break`` reads back two damaged copies of ``tnm_SS.lib`` and passes only if both
 are refused. One lacks the ``ingest_tvalid`` pin, and the other has the ``result_tvalid`` delays
-15 ps longer, which the read-back reports as 15.76 ps late and 14.75 ps early (the same CI run).
+15 ps longer, which the read-back reports as 15.30 ps late and 14.46 ps early (the same views).
 
 Power
 =====
@@ -415,5 +416,5 @@ state of release 1.3. The following are open for release 1.3:
   (signoff-07 and drc-06). The 512 windows judged by the draws on the 1.2 layout do not carry over,
   since 1.3 keeps none of its placement or wiring,
 * VDD's margin at SS, 1.8 mV of the 3%, which the chip's own drop must leave to the block,
-* the clock figures under Clocking, the latency and read-back figures under Hand-off views and the
-  inversion of each scan chain, which are route-14's and have not been taken again on route-15.
+* the read-back of the hand-off SDC files against the committed constraints, made once on route-12
+  (Hand-off views).

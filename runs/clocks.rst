@@ -318,3 +318,39 @@ Sign-off's clocks check times through those gates. In release-01 it gives ``scan
 register arrival in shift of 513.6 ps at SS (363.7 at TT, 280.3 at FF) over all registers, within
 the 510 to 520 ps estimated above, and ``clk`` 445.0, 321.5 and 251.2 ps, equal to this report's
 midpoint means.
+
+clocks-01: route-15, the layout of release 1.3, with sign-off's extraction
+==========================================================================
+
+The same report on the routed layout of route-15 (``build/flow/final/tnm.def``, DEF md5 86e41fc5),
+with the SPEF that signoff-09 extracted for each corner, one corner a session, on 2026-12-25::
+
+   make clock-report CLOCK_CORNERS="SS TT FF" DEF=build/flow/final/tnm.def OUT=build/clocks-15 \
+     SPEF=SS.spef TYPICAL_SPEF=TT.spef FAST_SPEF=FF.spef
+   make clock-report-scan DEF=build/flow/final/tnm.def SPEF=SS.spef OUT=build/clocks-15
+
+(the SPEF files copied from ``build/signoff/tnm/parasitics/``).
+
+==============================  =====================  =====================  =====================
+Figure (ps)                     SS                     TT                     FF
+==============================  =====================  =====================  =====================
+Registers, earliest             445.0 / 461.3 / 485.0  316.3 / 329.2 / 347.5  238.3 / 254.2 / 274.8
+Registers, latest               514.1 / 536.1 / 558.3  364.0 / 381.7 / 404.2  273.1 / 293.6 / 318.8
+Register mean, midpoint         498.7                  355.5                  273.9
+Register skew, midpoint         40.9                   35.6                   41.1
+SRAM clock pins, midpoint       416.1 to 452.9         296.6 to 323.9         228.9 to 259.1
+SRAM lead                       53.1 to 83.3           32.6 to 60.6           20.3 to 46.8
+Port registers, largest offset  12.8                   10.4                   9.8
+==============================  =====================  =====================  =====================
+
+The register mean at SS is 53.7 ps later than on route-14 (445.0 ps), and the latency in the
+hand-off views grew alike (373 to 532 ps at SS, against 305 to 444). route-15 is a new run of the
+whole flow, whose tree builder placed its own buffers; the report does not split the difference by
+level. The smallest SRAM lead is g_bank[11] at every corner (20.3 ps at FF, against 23.3 ps at
+g_bank[2] on route-14), the largest g_bank[2] and g_bank[3]. Sign-off's hold check, which includes
+the data paths and the derates, judges the SRAM inputs. The port registers stay within 13 ps of the
+mean, where sign-off allows 5% of the period or 30 ps.
+
+``scan_clk`` in shift reaches the 3,043 ungated registers with a midpoint mean of 557.0 ps at SS
+(skew 31.8 ps); 36,107 registers behind clock gates held open by their test enable have no rising
+arrival in this timer and are left out, as before.
