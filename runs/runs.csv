@@ -79,3 +79,4 @@ drc-06,2026-12-25,drc,2,n/a,n/a,n/a,n/a,n/a,n/a,0,sign-off drc with seed 2 on th
 ir-07,2026-12-25,ir,2,n/a,n/a,n/a,n/a,n/a,n/a,n/a,power and ir checks at TT on the route-15 layout: passed; 148.4 mW; VDD 2.35% VSS 1.98%; the FF run did not end in the session
 signoff-08,2026-12-25,signoff,2,135560,24787,27.6,0,4.4,0,0,whole sign-off of route-15 again with --record at -j 12: the same 23 checks passed; the timing audit (clocks sdc constrained exceptions) had not ended when the session closed; no verdict and no record
 clocks-01,2026-12-25,report,2,135560,n/a,n/a,n/a,n/a,n/a,n/a,clock tree of route-15 with signoff-09 parasitics: register mean 498.7/355.5/273.9 ps (SS/TT/FF); skew 40.9/35.6/41.1; SRAM lead 20.3 to 83.3; port registers within 12.8
+drc-07,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 3 on route-15: passed; with the default draw and drc-06 363 of 861 windows judged (51 of the bank row 369)
