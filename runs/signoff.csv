@@ -4,29 +4,34 @@ tnm,bench_all_survive_drain_rows_per_cycle,1
 tnm,bench_all_survive_ingest_rows_per_cycle,2
 tnm,bench_all_survive_merge_cycles,2165
 tnm,bench_burst_drain_rows_per_cycle,1
-tnm,bench_cycles,9072
+tnm,bench_cycles,10360
 tnm,bench_drain_rows_per_cycle,1
 tnm,bench_groups32_drain_rows_per_cycle,1
 tnm,bench_groups32_ingest_rows_per_cycle,2
 tnm,bench_ingest_rows_per_cycle,2
+tnm,bench_one_beat_runs_ingest_rows_per_cycle,1.0847
+tnm,bench_one_partition_ingest_rows_per_cycle,1.3617
+tnm,bench_one_row_runs_ingest_rows_per_cycle,1
 tnm,bench_one_run_drain_rows_per_cycle,1
 tnm,bench_one_run_ingest_rows_per_cycle,2
+tnm,bench_short_runs_one_beat_ingest_rows_per_cycle,1.0847
+tnm,bench_short_runs_one_row_ingest_rows_per_cycle,1
 tnm,bench_small_n_drain_rows_per_cycle,1
-tnm,bench_worst_ingest_rows_per_cycle,1.3617
-tnm,cell_area_um2,24449.1
+tnm,bench_worst_ingest_rows_per_cycle,1
+tnm,cell_area_um2,24479.3
 tnm,core_area_um2,78775.5
 tnm,die_area_um2,82254.5
 tnm,die_aspect,1.99997
-tnm,excepted_endpoints,5624
+tnm,excepted_endpoints,5640
 tnm,exceptions,16
-tnm,hold_slack_ns,0.006971
+tnm,hold_slack_ns,0.004358
 tnm,max_delays_ns,10.714
 tnm,period_ns,0.714
-tnm,power_mw,149.549
-tnm,setup_slack_ns,0.032175
-tnm,synth_cells,104083
-tnm,timed_endpoints,164049
-tnm,wire_length_um,1.44451e+06
+tnm,power_mw,145.474
+tnm,setup_slack_ns,0.027603
+tnm,synth_cells,103836
+tnm,timed_endpoints,163513
+tnm,wire_length_um,1.42415e+06
 tnm-eco1,bench_all_survive_batch_rows_per_cycle,0.9722
 tnm-eco1,bench_all_survive_drain_rows_per_cycle,1
 tnm-eco1,bench_all_survive_ingest_rows_per_cycle,2
