@@ -133,3 +133,39 @@ times are the CPU time of the twelve runs, averaged over six passes of each benc
 Not checked here: the gate-level runs of the new scan phase, since gatesim was not part of this
 sign-off. The short-run batches are laid out for two engines. At three or four engines they still run
 and are checked, but leaf 2 of engine 0 then sees another timing.
+
+Release 1.3: survivors of signoff-09
+------------------------------------
+
+On the release 1.3 RTL (the descriptor queue), the whole run signoff-09 caught 28 of 30 mutants over
+all modules (93.3%) and 18 of 20 in control logic (90%), against bars of 85% and 70%. Four survived::
+
+   survivor 6 (all): rtl/tnm_admission.sv:84: 'rows_q[partition] <= '0' stuck at 0, in the logic of u_write_scheduler.u_admission.rows_q
+   survivor 13 (all): rtl/tnm_descriptor_store.sv:76: u_descriptor_store.write_enable_q stuck at 1
+   survivor 90 (control): rtl/tnm_descriptor_writer.sv:117: 'last_q == '0' stuck at 1, in the logic of u_write_scheduler.u_descriptor_writer.idle
+   survivor 94 (control): rtl/tnm_staging_store.sv:179: 'link0 && (tail0 == entry[5:0])' stuck at 0 as the condition of 'entry_next[entry] <= tail0_target;', in the logic of u_write_scheduler.u_store.entry_next
+
+6 and 13 are the mutants of the same names above, and the arguments above hold for the 1.3 RTL: the
+admission counts and the descriptor store did not change. 94 lies on the staging store's link
+priority line, where survivor 93 above came from; the store did not change either, but the argument
+for 93 was made on that mutant's own netlist and has not been repeated for 94.
+
+Mutant 90: the batch closes before the last runs are written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mutant, the descriptor writer reports idle once its queue is empty, while the last run of
+each partition may still wait to be written, so the scheduler can close the batch up to 16 cycles
+earlier. The engines then ask for descriptors sooner, but a scheduler write takes the descriptor
+SRAM's cycle ahead of any read, and the last runs are written on consecutive cycles, so every read
+still comes after the write of its run and returns the new descriptor. The outcomes at the ports stay
+the same; only the results leave earlier.
+
+The twelve bench runs on a copy of the RTL with line 117 changed to ``assign idle = queue_empty &&
+1'b1;`` (``make bench-runs RTL_DIR=build/mutant90/rtl``, 2026-12-25) all passed, and the results
+came out earlier: in the all-survive batch the merge took 2,158 cycles against 2,165 and the first
+survivors reached the port at cycle 2,168 against 2,175; the workload run ended at cycle 10,324
+against 10,352.
+
+No test catches this mutant yet. The bench checks every outcome and the rate bounds, which are lower
+bounds on speed, and the specification sets no exact cycle for a batch's first result, so a test
+would need a cycle count that only the RTL itself gives. It stays a listed survivor.
