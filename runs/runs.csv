@@ -82,3 +82,4 @@ clocks-01,2026-12-25,report,2,135560,n/a,n/a,n/a,n/a,n/a,n/a,clock tree of route
 drc-07,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 3 on route-15: passed; with the default draw and drc-06 363 of 861 windows judged (51 of the bank row 369)
 signoff-09,2026-12-25,signoff,2,135577,24479,27.6,0,4.4,0,0,whole sign-off of route-15 with --record at -j 12: SIGNOFF PASS (28 passed) in 8915 s; timing audit about 2 h; power 145.5 mW at SS; clock slew 36.7 ps; port skew 13.3 ps; survivors 6 13 90 94
 drc-08,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 4 on route-15: passed; with the default draw and drc-06 and drc-07 409 of 861 windows judged (60 of the bank row 369)
+drc-09,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 5 on route-15: passed; with the default draw and drc-06 to drc-08 443 of 861 windows judged (70 of the bank row 369)
