@@ -59,7 +59,7 @@ Hold, func                         +4.4 ps at FF (SS +19.8, TT +12.6)
 Shift, setup SS / hold FF          +6,398.7 / +4.4 ps
 Clock slew at TT                   36.7 ps (at most 60)
 Register skew (clk)                41.1 ps
-Port register skew                 13.3 ps (at most 5% of the period or 30 ps)
+Port register skew                 func 12.8 ps SS, 10.4 TT, 9.8 FF (at most 35.7); shift 13.3 ps
 Mean register arrival, clk         498.7 ps SS, 355.5 TT, 273.9 FF
 Mean register arrival, scan_clk    560.4 ps SS, 395.9 TT, 303.7 FF (shift)
 Static IR drop at SS               VDD 2.71% (17.1 mV), VSS 2.44% (15.4 mV)
