@@ -83,3 +83,4 @@ drc-07,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 3 
 signoff-09,2026-12-25,signoff,2,135577,24479,27.6,0,4.4,0,0,whole sign-off of route-15 with --record at -j 12: SIGNOFF PASS (28 passed) in 8915 s; timing audit about 2 h; power 145.5 mW at SS; clock slew 36.7 ps; port skew 13.3 ps; survivors 6 13 90 94
 drc-08,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 4 on route-15: passed; with the default draw and drc-06 and drc-07 409 of 861 windows judged (60 of the bank row 369)
 drc-09,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 5 on route-15: passed; with the default draw and drc-06 to drc-08 443 of 861 windows judged (70 of the bank row 369)
+drc-10,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draws with seeds 6 and 7 on route-15: both passed; with the default draw and drc-06 to drc-09 482 of 861 windows judged (86 of the bank row 369)
