@@ -94,9 +94,8 @@ The chip must balance the following:
   balance at every corner that it signs off, or take the difference out of the port budgets.
 * Nothing between instances, since they exchange no data.
 * ``scan_clk`` only within the 3.0 ns scan budget, since shift runs at 100 MHz. Sign-off's clocks
-  check gives its mean register arrival in shift as 514.2 ps (SS), 364.0 ps (TT) and 280.5 ps (FF),
-  with the port registers within 9.2 ps of it (release-03, release 1.1; release-01 read 513.6,
-  363.7 and 280.3 ps, within 9.5 ps, on 1.0). Our own report, whose timer passes no
+  check gives its mean register arrival in shift as 560.4 ps (SS), 395.9 ps (TT) and 303.7 ps (FF),
+  with the port registers within 13.3 ps of it (signoff-09, release 1.3). Our own report, whose timer passes no
   edge through a clock gate held open by its test enable, reads 557.0 ps at SS over the 3,043
   ungated registers of release 1.3 (clocks-01, ``make clock-report-scan``, ``runs/clocks.rst``).
 
@@ -119,7 +118,7 @@ The port registers stay within 12.8 ps (SS), 10.4 ps (TT) and 9.8 ps (FF) of the
    * - every input
      - driven as by a ``BUFx2_ASAP7_75t_R``, with 4 fF of load on every port
 
-Inside the block the worst hold slack is +4.4 ps at FF (release 1.3, signoff-07), with the block's
+Inside the block the worst hold slack is +4.4 ps at FF (release 1.3, signoff-09), with the block's
 own 8 ps of hold uncertainty and 5% OCV. The hand-off Liberty views carry only the arcs at the
 ports, so the chip does not see this margin. A chip that signs off hold with a larger uncertainty or
 derate, or at a faster corner, must time the block's own paths again with its netlist and
@@ -356,11 +355,13 @@ Release 1.2, SS, VDD                    2.63% (16.6 mV)        release-04
 Release 1.2, SS, VSS                    2.43% (15.3 mV)        release-04
 Release 1.2, TT, VDD and VSS            2.15%, 1.98%           release-04
 Release 1.2, FF, VDD and VSS            1.80%, 1.66%           release-04
+Release 1.3, power at the workload, SS  145.5 mW               signoff-09
 Release 1.3, power at the workload, TT  148.4 mW               ir-07
-Release 1.3, SS, VDD                    2.71% (17.1 mV)        signoff-07
-Release 1.3, SS, VSS                    2.44% (15.4 mV)        signoff-07
+Release 1.3, power at the workload, FF  158.0 mW               release-05
+Release 1.3, SS, VDD                    2.71% (17.1 mV)        signoff-09
+Release 1.3, SS, VSS                    2.44% (15.4 mV)        signoff-09
 Release 1.3, TT, VDD and VSS            2.35%, 1.98%           ir-07
-Release 1.3, FF                         not yet measured
+Release 1.3, FF, VDD and VSS            2.12%, 1.66%           release-05
 ======================================  =====================  ============
 
 The IR drop passes on the route-14 layout in signoff-04, as it did on route-13 in ir-03 (2.28% and
@@ -401,20 +402,14 @@ below rests on them and is an estimate:
 Not yet measured
 ================
 
-Release 1.3 is measured on its own layout, route-15: the synthesis, the grid and its share of the
-tracks, the routing with no router violation, the scan chains, and CI on a clean clone with the
-views and their read-back (ci-12). The whole sign-off run signoff-07 passed 23 checks on it, with
-the static drop at SS given under Power and the hold margin given under Clocking, and was stopped by
-the out-of-memory killer before its timing audit, goals and record ended. Releases 1.0, 1.1 and 1.2 were
-signed off on clean clones (release-01, release-03 and release-04). Sialkota-TNM releases gives the
-state of release 1.3. The following are open for release 1.3:
+Release 1.3 is signed off on its own layout, route-15: by the whole sign-off run signoff-09 in the
+working copy and by the release run on a clean clone (release-05), as releases 1.0, 1.1 and 1.2 were
+(release-01, release-03 and release-04). Sialkota-TNM releases gives the state of release 1.3. The
+following are open for release 1.3:
 
-* the whole sign-off's timing audit (clocks, sdc, constrained, exceptions), goals and record, and the
-  release run on a clean clone,
-* the power at the workload at SS and FF, and the static drop at FF (``make power-corners``),
-* DRC outside the 287 of the die's 861 windows that two draws have judged on the 1.3 layout
-  (signoff-07 and drc-06). The 512 windows judged by the draws on the 1.2 layout do not carry over,
-  since 1.3 keeps none of its placement or wiring,
+* DRC outside the 482 of the die's 861 windows that the draws have judged on the 1.3 layout
+  (signoff-09 and drc-06 to drc-10). The 512 windows judged by the draws on the 1.2 layout do not
+  carry over, since 1.3 keeps none of its placement or wiring,
 * VDD's margin at SS, 1.8 mV of the 3%, which the chip's own drop must leave to the block,
 * the read-back of the hand-off SDC files against the committed constraints, made once on route-12
   (Hand-off views).

@@ -293,7 +293,10 @@ arrival at SS):
 The mean of 449.6 ps is 63% of the period. The 483.1 ps (68%) read on route-11 with sign-off's own
 extraction was the mean of the latest arrivals, not of the midpoints. On route-14 with sign-off's
 extraction from signoff-04, the midpoint mean is 445.0 ps and the latest mean 482.0 ps
-(``runs/clocks.rst``), so the figures agree once the same arrival is compared.
+(``runs/clocks.rst``), so the figures agree once the same arrival is compared. On route-15, the
+layout of release 1.3, the midpoint mean is 498.7 ps (70% of the period) and the latest mean
+536.1 ps, with sign-off's extraction from signoff-09 (clocks-01). The figures above describe the
+tree of route-12.
 
 A shallower tree would save little power. At SS, with the default activity, the tree draws 7.2 mW of
 the block's 106 mW. The first seven levels (245 cells, nearly all above the clock gates) draw
@@ -570,8 +573,9 @@ in signoff-03. M5 is not a layer of the grid.
 With the chosen metal the drop at SS falls to 15.33 mV (2.43%) on VSS and 16.58 mV (2.63%) on VDD
 (signoff-06), so 3.57 and 2.32 mV of the 3% limit (18.9 mV) remain. At TT the drop is 2.15% and
 1.98%, at FF 1.80% and 1.66% (ir-06). The layout of release 1.3 carries the same metal under cells
-placed afresh, and drops 15.4 mV (2.44%) on VSS and 17.1 mV (2.71%) on VDD at SS (signoff-07). That
-leaves 3.5 mV on VSS and 1.8 mV on VDD. At TT it drops 2.35% on VDD and 1.98% on VSS (ir-07), and its drop at FF is not yet measured.
+placed afresh, and drops 15.4 mV (2.44%) on VSS and 17.1 mV (2.71%) on VDD at SS (signoff-09). That
+leaves 3.5 mV on VSS and 1.8 mV on VDD. At TT it drops 2.35% on VDD and 1.98% on VSS (ir-07), and at
+FF 2.12% on VDD and 1.66% on VSS (release-05).
 
 Grid ECO size
 -------------
@@ -669,7 +673,7 @@ every corner in signoff-03 (+35.3 ps setup at SS, +7.0 ps hold at FF, on route-1
 routed paths are the tree's node registers and the partitioner's CRC stage (route-01). On the layout
 of release 1.3 (route-15) the flow's own report after routing gives +11.8 ps of setup and +7.5 ps of
 hold, and sign-off's extracted timing gives +27.6 ps of setup at SS and +4.4 ps of hold at FF
-(signoff-07).
+(signoff-09).
 
 The bank read path runs from the SRAM clock through 218 ps of clock to output (abstract model,
 estimate), 240 ps with the 10% macro derate, to the leaf buffers in the band below the banks. That
@@ -1124,11 +1128,9 @@ The kit's behavioural model ORs a write into the old word. Simulation uses the p
 Not yet judged
 ==============
 
-The layout of release 1.3 (route-15) has passed 23 checks of a whole sign-off run, signoff-07,
-with the IR drop at SS, before the run was stopped short of its timing audit, goals and record. Its
-drop at FF is not yet measured (TT: ir-07), and two DRC draws have judged 287 of the die's 861 windows on
-it (signoff-07 and drc-06). The 512 windows that eleven draws judged (drc-03 to drc-05) were on the
-1.2 layout, whose placement and wiring 1.3 does not keep. Sialkota-TNM releases, section Release
+The layout of release 1.3 (route-15) is signed off (signoff-09 and the release run release-05).
+DRC draws have judged 482 of the die's 861 windows on it (signoff-09 and drc-06 to drc-10). The
+512 windows that eleven draws judged (drc-03 to drc-05) were on the 1.2 layout, whose placement and wiring 1.3 does not keep. Sialkota-TNM releases, section Release
 1.3, lists what else stays open.
 
 Every SRAM figure (timing, hold and power) stays an estimate while the macro models are abstract.

@@ -5,11 +5,11 @@ Sialkota-TNM releases
 Release 1.3
 ===========
 
-Release 1.3 is not signed off yet. Its layout (route-15) passed 23 of sign-off's checks in the whole
-run signoff-07, which the out-of-memory killer stopped before the timing audit's checks (clocks,
-sdc, constrained and exceptions), the goals and the record ended. A second whole run, signoff-08,
-passed the same checks and did not end its timing audit within the session. The release run on a
-clean clone has not been made, and release 1.2 (commit d24ecb0) stays the signed-off release.
+Release 1.3 is commit f7d5f59; check it out with ``git checkout f7d5f59``. ``make release`` on a
+clean clone of f7d5f59 with the lock beside it (release-05) ended ``SIGNOFF PASS tnm: 29 passed`` with sign-off's
+release bars, the lock compared and the 33 figures recorded by the working copy's whole run
+(signoff-09, ``SIGNOFF PASS tnm: 28 passed``) held. Its layout equals route-15's (DEF md5
+86e41fc5). This section gives the change and the figures.
 
 The change
 ----------
@@ -87,12 +87,12 @@ Sign-off, views and CI
 Figures
 -------
 
-The 1.3 layout figures are route-15's and its sign-off figures signoff-07's, unless another run is
-named. The 1.2 figures are release-04's. The flow slack is the flow's own after routing, and for 1.2
+The 1.3 layout figures are route-15's and its sign-off figures signoff-09's, unless another run is
+named; release-05 gave the same. The 1.2 figures are release-04's. The flow slack is the flow's own after routing, and for 1.2
 that of the 1.0 layout before both ECOs.
 
 ===============================  ====================================  ====================================
-Item                             1.3 (route-15, signoff-07)            1.2 (release-04)
+Item                             1.3 (route-15, signoff-09)            1.2 (release-04)
 ===============================  ====================================  ====================================
 Setup, func SS                   +27.6 ps (TT +127.1, FF +168.2)       +31.8 ps (TT +130.8, FF +177.4)
 Hold, func FF                    +4.4 ps (SS +19.8, TT +12.6)          +7.0 ps (SS +18.4, TT +12.3)
@@ -100,9 +100,9 @@ Shift, setup SS / hold FF        +6,398.7 / +4.4 ps                    +6,430.5 
 Flow slack, setup / hold         +11.8 / +7.5 ps                       +18.7 / +7.1 ps (route-14)
 Static IR drop SS, VDD and VSS   2.71% (17.1 mV), 2.44% (15.4 mV)      2.63% (16.6 mV), 2.43% (15.3 mV)
 Static IR drop TT, VDD and VSS   2.35%, 1.98% (ir-07)                  2.15%, 1.98%
-Static IR drop FF, VDD and VSS   not yet measured                      1.80%, 1.66%
-Power at the workload            148.4 mW at TT (ir-07)                146.2 mW at SS (149.6 TT, 159.6 FF)
-DRC windows judged               287 of 861 in two draws (drc-06)      512 of 861 in eleven draws (drc-05)
+Static IR drop FF, VDD and VSS   2.12%, 1.66% (release-05)             1.80%, 1.66%
+Power at the workload            145.5 mW at SS (148.4 TT, 158.0 FF)   146.2 mW at SS (149.6 TT, 159.6 FF)
+DRC windows judged               482 of 861 in seven draws (drc-10)    512 of 861 in eleven draws (drc-05)
 Router violations                0                                     0
 Grid share, M6 and M7 (die)      24.0% and 29.8%                       24.0% and 29.8%
 M7 over the core box             31.1%                                 31.1%
@@ -127,6 +127,10 @@ What differs from 1.2
 * Setup at SS is 4.2 ps lower. Hold at FF is 2.6 ps lower than in releases 1.0 to 1.2, which all
   kept 6.971 ps.
 * At SS, VDD drops 0.5 mV more and VSS 0.1 mV more.
+* The clock tree reaches the registers later: the register mean at SS is 498.7 ps against 445.0 on
+  route-14, and the hand-off views' clock latency is 373 to 532 ps at SS against 305 to 444
+  (clocks-01; Sialkota-TNM integration notes, sections Clocking and Hand-off views). Clock slew at TT
+  is 36.7 ps (41.6 in 1.2) and the port registers lie within 12.8 ps of the mean (11.0 in 1.2).
 * Sign-off judges the layout with ``signoff/tnm.toml``, which has no ``[frozen]`` table and no ECO
   goals. ``make signoff-1.0``, ``make signoff-1.1`` and the power targets of the earlier releases
   have left the build.
@@ -136,22 +140,20 @@ What differs from 1.2
 What was not run or stays open
 ------------------------------
 
-* DRC has judged 287 of the 861 windows of the 1.3 layout in two draws (signoff-07 and drc-06), 36
-  of the bank row's 369. The 512 windows judged over eleven draws were on the 1.2 layout, which no
+* DRC has judged 482 of the 861 windows of the 1.3 layout in seven draws (signoff-09 and
+  drc-06 to drc-10), 86 of the bank row's 369. The 512 windows judged over eleven draws were on the 1.2 layout, which no
   longer ships.
-* The whole sign-off's timing audit (clocks, sdc, constrained, exceptions), goals and record, the
-  power at the workload, and the release run on a clean clone. signoff-07 stopped before them.
-* The static drop at FF, and the power at SS and FF, are not yet measured on 1.3. ir-07 measured TT
-  (2.35% on VDD, 1.98% on VSS, 148.4 mW).
+* Mutant 90 survives the bench: it closes the batch before the last runs are written, and the
+  results then only leave earlier. No test checks that cycle (``runs/mutants.rst``).
 * VDD keeps 1.8 mV of the 3% (18.9 mV) at SS, and VSS 3.5 mV. The chip above must leave that
   margin to the block (Sialkota-TNM design review, finding G5).
 * Over the core box alone the grid takes 31.1% of the M7 tracks, over the 30% share, as it has since
   1.0. The limit is judged over the layer's tracks across the die (29.8%).
 * Hold at FF is +4.4 ps, the least of any release (Sialkota-TNM integration notes, section
   Clocking).
-* CI on a clean clone passed in 45 min 33 s beside two sign-off runs (ci-12), over its 30-minute
-  aim. Its time on a free machine has not been measured since the ECO steps left it. The critical
-  path is still the flow and sign-off's routing check.
+* CI of commit a9a8357 passed in 1,817 s (30 min 17 s), just over its 30-minute aim; ci-12 took
+  45 min 33 s on a clean clone beside two sign-off runs. The critical path is still the flow and
+  sign-off's routing check.
 * Every SRAM figure rests on abstract models and is an estimate.
 * The ``layout_equivalence`` row of ``signoff/pending`` stands as in 1.0.
 

@@ -84,3 +84,4 @@ signoff-09,2026-12-25,signoff,2,135577,24479,27.6,0,4.4,0,0,whole sign-off of ro
 drc-08,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 4 on route-15: passed; with the default draw and drc-06 and drc-07 409 of 861 windows judged (60 of the bank row 369)
 drc-09,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draw with seed 5 on route-15: passed; with the default draw and drc-06 to drc-08 443 of 861 windows judged (70 of the bank row 369)
 drc-10,2026-12-25,signoff,2,135560,24787,n/a,n/a,n/a,n/a,0,DRC draws with seeds 6 and 7 on route-15: both passed; with the default draw and drc-06 to drc-09 482 of 861 windows judged (86 of the bank row 369)
+release-05,2026-12-25,release,2,135577,24479,27.6,0,4.4,0,0,make release on a clean clone of f7d5f59: SIGNOFF PASS tnm 29 passed with the release bars and 35 record items held; layout equals route-15 (DEF 86e41fc5 GDS d0913146); TT 148.4 mW VDD 2.35% VSS 1.98%; FF 158.0 mW VDD 2.12% VSS 1.66%; exit 0 after 14545 s
